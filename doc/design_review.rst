@@ -1,0 +1,145 @@
+.. ============================================================================
+.. design_review.rst
+.. Plan review findings and their covering tests
+.. ============================================================================
+
+=============================
+Adonara-FED plan review
+=============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reading it against the
+statement of work and working concrete cases through it. Each finding below
+was shown with a failing case, and the plan was corrected before the RTL was
+written. The table gives each finding, its severity, the correction, and the
+test or run that covers it. The result column gives the state at the commit
+named in the README.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 4 28 7 30 20 11
+
+   * - No.
+     - Failing case
+     - Severity
+     - Correction
+     - Covered by
+     - Result
+   * - 1
+     - The last pass of a level leaves its result in a buffer that was only
+       drained during the next pass, which waits for a window that the level
+       fence holds back. The engine stops after the first level, and the
+       last core of a run is never drained.
+     - high
+     - The writer drains a result as soon as its pass ends. Start, level
+       boundary and end sequences are stated in the specification, section
+       3.3.
+     - Bench runs ``one_tile`` (three levels on a one-tile plane) and
+       ``workload`` (two levels).
+     - see README
+   * - 2
+     - With a 3,840-byte stride, core rows cross 4 KiB boundaries (about 750
+       row bursts a level), and a fence that counts 48 responses per core
+       opens early or never.
+     - high
+     - The writer splits bursts at 4 KiB like the loader, and the fence
+       compares bursts issued with responses received.
+     - Bench run ``cross4k``, with an AXI model that fails on any burst
+       across 4 KiB in every run.
+     - see README
+   * - 3
+     - With 9 or 10 lanes a row does not divide into lane groups, and a word
+       would be written in two parts without a write mask.
+     - medium
+     - Lane groups wrap from row to row in raster order, through a read
+       realignment buffer and a write collector that forms whole words.
+     - ``make lanes``: build and run at 6, 8 and 10 lanes, each substep
+       against 4,096/N + 90 cycles.
+     - see README
+   * - 4
+     - Registers behind a clock gate whose enable is 0 in reset keep their
+       power-up values, so an AXI valid can be high in reset.
+     - high
+     - Every clock gate is held open while its domain is in reset.
+     - Four-state Icarus run, gate-level simulation from random and all-ones
+       starts, bench run ``reset_both`` from the simulator's start state.
+     - see README
+   * - 5
+     - A core reset in mid-burst or in mid-core leaves the far end of a link
+       with stale state, so framing is off for the next core.
+     - high
+     - The NoC stop's AXI port and the detector's input are reset by
+       ``core_rst_n`` with the block, and the next transfer starts afresh.
+     - Bench run ``reset_core``, resetting on each link, with the AXI and
+       detector models reset with the core, then a full checked run.
+     - see README
+   * - 6
+     - A write that clears DONE raises the acknowledge on the same edge, and
+       the separate synchronizers can show ``reg_ack`` before ``reg_irq``
+       falls. An acknowledge in flight over a core reset returns cleared data.
+     - medium
+     - The interrupt register changes with the access, the acknowledge one
+       cycle later, through synchronizers of equal depth. The read-data
+       holding register is not reset.
+     - Bench run ``registers`` (reg_irq checked on the cycle reg_ack rises)
+       and ``reset_core`` (a read overlapping a core reset).
+     - see README
+   * - 7
+     - One source point per bump at a 50 um pitch reads 2.7 to 4% static
+       drop at the SRAM row's density, and one row of bumps per rail reads
+       6 to 8%.
+     - high
+     - Each bump enters sign-off as the points of the M9 straps under its
+       16 um pad, two bump rows per rail cross the strip, and the M5 to M9
+       mesh is sized for the macro row.
+     - Sign-off ``ir`` check with those sources.
+     - not run yet
+   * - 8
+     - Fourteen macros with 14 um channels and 2 um halos make a 384 um row
+       against a 356 um core width.
+     - high
+     - Channels free of cells and only as wide as pin escape needs, slices
+       and hold buffers at the channel mouths, the east end kept for the
+       detector pins.
+     - ``make check-floorplan`` in CI and the placed layout picture.
+     - see README
+   * - 9
+     - Port registers behind the loader's and writer's clock gates get up to
+       84 ps of skew, outside 30 ps of the mean arrival.
+     - medium
+     - Port-path registers stay on ungated clock leaves.
+     - Clock-tree report after the tree, and sign-off ``clocks``.
+     - not run yet
+   * - 10
+     - The loader holds read data in RREADY low until the writer drains a row
+       it needs. A level-store port that serves one burst at a time then
+       waits for write data that waits for the read, and both managers hang.
+     - high
+     - The loader starts a window only when its buffer holds no undrained
+       result, and never lowers RREADY while a burst is outstanding.
+     - Bench run ``backpressure`` with seed 2, whose AXI model serves one
+       burst at a time across both channels.
+     - see README
+   * - 11
+     - An asynchronously asserted reset reaches synchronous-reset registers
+       near a clock edge, so some bits of a request load while others clear,
+       and the core performs a wrong register write.
+     - high
+     - ``reset_sync`` synchronizes assertion as well as release in the
+       ``func`` mode, and the register port's address and data registers are
+       not reset, so the core never samples a half-cleared request.
+     - Bench run ``reset_handshake`` (a reset in each cycle of a write) and
+       the sign-off ``crossings`` check of the reset scheme.
+     - see README
+   * - 12
+     - Replicated border pixels are padded once, drift after the first
+       substep, and exchange flux with plane pixels, so the plane's border
+       loses value to pixels that do not exist.
+     - medium
+     - The flux is zero on every edge with an endpoint outside the plane, in
+       every substep. Replication still feeds the gradients.
+     - Reference model test of the border rule, and every bench case (each
+       tile of the bench planes touches a border).
+     - see README

@@ -1,0 +1,276 @@
+.. ============================================================================
+.. spec.rst
+.. Design specification of the Adonara-FED diffusion engine
+.. ============================================================================
+
+===============================
+Adonara-FED design specification
+===============================
+
+1 Design
+========
+
+Adonara-FED runs fast explicit diffusion for one camera of a SLAM vision
+accelerator. It reads a 1920x1200 plane of 16-bit pixels from the level store
+in 64x64 tiles, computes one evolution level per tile pass, and returns each
+48x48 core to the level store and to the feature detector. It is one flat
+block in ASAP7 at 1.10 GHz (909 ps) with about 50,000 standard cells and
+fourteen ``fakeram_256x64`` SRAMs. Ports, registers and the transfer rules
+are given in the Adonara-FED interface document, which is part of this
+specification.
+
+1.1 Throughput
+--------------
+
+A 1920x1200 plane holds 40 x 25 = 1,000 cores. A pass is one conductance
+phase followed by up to five update substeps. With N update lanes a substep
+takes at most 4,096/N + 90 cycles, so at N = 8 the five substeps take at most
+3,010 cycles, and the conductance phase with the pass overhead has 1,190. A
+pass therefore ends within 4,200 cycles in steady state, and four levels of
+a plane at 60 frames per second need 60 x 1,000 x 4 x 4,200 = 1.008 x 10^9
+cycles per second. At 1.10 GHz this leaves 9% for NoC latency, level fences
+and back-pressure.
+
+The lane count ``UPDATE_LANES`` is a parameter from 6 to 10, 8 by default.
+Below 8 lanes a pass exceeds 4,200 cycles (7 lanes give 4,566).
+
+1.2 Halo
+--------
+
+The conductance uses a 5x5 binomial smoothing and a 3x3 Scharr operator, so
+g is valid 3 pixels in from the tile edge. Each substep needs g and L of the
+four neighbours and loses one more pixel, so five substeps leave exactly the
+48x48 core valid (3 + 1 + 4 = 8). Values within 8 pixels of the tile edge are
+never returned, and this specification leaves them open.
+
+2 Function
+==========
+
+2.1 Planes and tiles
+--------------------
+
+A plane is 48 x TILES_X pixels wide and 48 x TILES_Y high. Tile (tx, ty)
+covers plane columns 48 tx - 8 to 48 tx + 55 and rows 48 ty - 8 to 48 ty + 55.
+Its core is tile rows and columns 8 to 55, which is plane columns 48 tx to
+48 tx + 47 and rows 48 ty to 48 ty + 47. Within the tile, pixel (r, c) is
+tile row r and column c, both 0 to 63.
+
+Where the window leaves the plane, the loader replicates the nearest pixel of
+the plane: a tile pixel at plane column x and row y takes the value at
+column clamp(x, 0, W - 1) and row clamp(y, 0, H - 1). A tile pixel is
+*inside* when its plane coordinates lie in the plane.
+
+2.2 Number formats
+------------------
+
+The formats are listed below. All arithmetic is on integers, and every
+rounding is stated where it happens.
+
+============ ========= ============================================================
+Quantity     Bits      Meaning
+============ ========= ============================================================
+L            u16       pixel value, 0 to 65535
+S            u16       smoothed pixel
+Gx, Gy       s21       Scharr sums of S
+ax, ay       u15       abs(Gx) >> 5, abs(Gy) >> 5
+m            u31       ax^2 + ay^2
+inv_k2       u16       INV_K2 of the level
+X            u32       (m * inv_k2) >> 16, that is x = |grad|^2 / k^2 as Q16.16
+g            u8        conductance, g/256 in real terms
+F            s26       edge flux (g_p + g_q) * (L_q - L_p)
+sum          s28       sum of the four edge fluxes of a pixel
+step         u16       STEP of the level and substep, Q3.13
+============ ========= ============================================================
+
+2.3 Conductance
+---------------
+
+Once per pass, before the first substep, g is computed for every tile pixel
+from the pass's input L:
+
+1. Smoothing: S(r, c) = (sum over i, j in -2..2 of w_i w_j L(r + i, c + j)
+   + 128) >> 8, with w = 1, 4, 6, 4, 1.
+2. Scharr:
+
+   Gx = 3 (S(r-1, c+1) - S(r-1, c-1)) + 10 (S(r, c+1) - S(r, c-1))
+   + 3 (S(r+1, c+1) - S(r+1, c-1))
+
+   Gy = 3 (S(r+1, c-1) - S(r-1, c-1)) + 10 (S(r+1, c) - S(r-1, c))
+   + 3 (S(r+1, c+1) - S(r-1, c+1))
+
+3. ax = abs(Gx) >> 5, ay = abs(Gy) >> 5, m = ax^2 + ay^2,
+   X = (m * inv_k2) >> 16, Y = X + 65536.
+4. Reciprocal: e is the bit index of the leading 1 of Y (16 to 31). The
+   31-bit fraction is F = (Y << (31 - e)) mod 2^31, its top five bits are the
+   table index i = F >> 26, and the next eight the interpolation weight
+   t = (F >> 18) mod 256. The table holds R[k] = floor(1048576 / (32 + k) + 1/2)
+   for k = 0 to 32 (R[0] = 32768, R[32] = 16384), and
+   rcp = R[i] - (((R[i] - R[i+1]) * t + 128) >> 8).
+5. g = min(255, (rcp + 2^(sh-1)) >> sh) with sh = e - 9.
+
+So g is 255 on a flat region and falls towards 0 as the gradient grows past
+k. g is stored as 8 bits, eight pixels per word.
+
+2.4 Update substep
+------------------
+
+A substep updates every tile pixel p from L and g of p and its four
+neighbours. The flux on the edge from p to its neighbour q is
+
+   F(p, q) = (g_p + g_q) * (L_q - L_p),
+
+except that F is 0 on an edge where p or q is not inside the plane, and on an
+edge that leaves the tile. Replicated pixels therefore feed the gradients but
+never exchange flux with the image. Each edge is computed once and shared:
+the east and south fluxes of p are the negated west flux of its east
+neighbour and the negated north flux of its south neighbour. Then
+
+   sum = F(p, east) + F(p, west) + F(p, north) + F(p, south),
+
+   delta = (sum * step + 2^21) >> 22 (arithmetic shift),
+
+   L'(p) = clamp(L(p) + delta, 0, 65535).
+
+In real terms delta = step_real * sum over q of ((g_p + g_q)/2)(L_q - L_p),
+with g_real = g/256 and step_real = step/8192. All pixels of a substep use L
+and g from before that substep.
+
+2.5 Pass and level
+------------------
+
+A pass of tile (tx, ty) at level l loads the tile's window from the plane
+that level l reads, computes g, runs SUBSTEPS[l] substeps with steps
+STEP[l][0] to STEP[l][SUBSTEPS[l] - 1], and returns the core. Level l's cores
+form the plane that level l + 1 reads.
+
+3 Memories and schedule
+=======================
+
+3.1 Buffers
+-----------
+
+The fourteen SRAMs form three tile buffers of four banks each (L0, L1, L2)
+and one conductance buffer of two banks (G). A tile buffer holds the 1,024
+64-bit words of one tile, four horizontally adjacent pixels to a word, the
+leftmost in bits 15:0. The conductance buffer holds 512 words of eight g
+values each, the leftmost in bits 7:0. The mapping is given below.
+
+============= ========================= ================ =================
+Buffer        Word index                Bank             Address
+============= ========================= ================ =================
+L0, L1, L2    w = 16 r + floor(c / 4)   w mod 4          floor(w / 4)
+G             v = 8 r + floor(c / 8)    v mod 2          floor(v / 2)
+============= ========================= ================ =================
+
+Any four consecutive words of a tile buffer, and any two of the conductance
+buffer, lie in different banks. Every access pattern of the units below is
+of this kind, so no unit ever needs one bank twice in a cycle:
+
+- loader: one AXI beat of 16 pixels, four consecutive words, per cycle;
+- writer: one beat of a core row, four consecutive words, per cycle;
+- conductance phase: up to four consecutive words of one row per cycle;
+- update substep: up to four consecutive words in raster order, read from the
+  source buffer, and up to four written to the destination buffer, per cycle,
+  with up to two consecutive G words.
+
+The SRAMs have no write mask, so every writer forms whole words.
+
+3.2 Buffer roles
+----------------
+
+A pass uses two tile buffers, its input and a free one, and substeps
+ping-pong between them: substep 1 reads the input and writes the free buffer,
+substep 2 reads that and writes the input, and so on. The result therefore
+ends in the free buffer after an odd number of substeps and in the input
+after an even number. The third buffer first gives the previous pass's
+result to the writer and then takes the next window from the loader.
+
+When a pass ends, its result buffer becomes the new third buffer, the buffer
+that held the next window becomes the new input, and the remaining buffer
+becomes the new free one. The loader starts a window only when the buffer it
+writes holds no result that the writer has still to read, so the loader and
+the writer never use one buffer at the same time, and the loader can always
+accept read data.
+
+3.3 Sequence
+------------
+
+The sequencer runs these steps:
+
+1. Start: the loader fetches the first window into L0.
+2. A pass starts when its window is loaded and the previous pass has ended.
+   While it runs, the writer drains the previous result from the third buffer
+   and the loader then fetches the next window of the same level into it.
+3. When a pass ends, the writer drains its result at once, whether or not
+   another pass is running.
+4. Level boundary: the first window of level l + 1 is fetched only when every
+   write burst of level l has its response, which the writer tracks as bursts
+   issued against responses received.
+5. End: the run ends when the last result has been drained on both outputs
+   and every write response has arrived.
+
+A one-tile plane makes every pass a level boundary. No step waits for the
+detector or the AXI subordinate except through its own handshake, so the
+sequence cannot deadlock while both keep accepting.
+
+3.4 Crossbar
+------------
+
+The bank crossbar has one slice per SRAM. Each slice selects, in the cycle of
+the request, the address, write enable and data of the unit that owns the
+bank's buffer in its current role, and registers the read data one cycle
+after the SRAM access. The owner of each buffer is fixed for a pass by the
+roles above. Where two units do present a request to one bank in one cycle,
+the loader wins over the writer and both over the lanes, and STATUS.CONFLICT
+is set.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+``core_clk`` (909 ps) clocks everything but the register port's own side.
+``reg_clk`` (10 ns) clocks the register port, and is asynchronous to
+``core_clk``. Both are scan clocks of their domains and run at 10 ns in the
+test modes.
+
+4.2 Resets
+----------
+
+ASAP7 scan flops have no asynchronous reset, so every register resets
+synchronously. Each domain's reset passes through ``reset_sync``, two
+flip-flops that synchronize both assertion and release in the ``func`` mode,
+so that every register of the domain takes the reset on one clock edge. In
+the test modes ``reset_sync`` passes the pin straight through, so that scan
+controls the reset. Every clock gate is held open while its domain is in
+reset, so gated registers see the edges that reset them.
+
+The minimum lengths are given in the interface document: 40 ns and 16 core
+cycles for ``core_rst_n``, so that the register port sees the core's
+acknowledge fall, and 4 reg_clk cycles for ``reg_rst_n``, which covers the
+two synchronizer stages and the port's registered state.
+
+4.3 Modes
+---------
+
+The sign-off modes are fixed below.
+
+========= ========= ======= ===============================================
+Mode      test_mode scan_en Timed clocks
+========= ========= ======= ===============================================
+func      0         0       core_clk 909 ps, reg_clk 10 ns
+capture   1         0       both at 10 ns
+shift     1         1       both at 10 ns
+========= ========= ======= ===============================================
+
+4.4 Scan and clock gating
+-------------------------
+
+There are sixteen scan chains: 0 to 14 in the core domain and 15 in the
+reg_clk domain. No chain mixes clocks, so none needs a lockup latch, and none
+ends on a synchronizer's first stage. The SRAM arrays are outside the chains.
+Clock gates are ``ICGx1`` cells behind ``clock_gate``, one for each update
+lane, each conductance lane, the loader's and the writer's datapaths and the
+sequencer's tables, with SE driven by ``scan_en``. Registers on port paths
+stay on ungated clock leaves.
