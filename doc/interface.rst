@@ -277,8 +277,9 @@ core_rst_n      40 ns and 16 core_clk cycles  every core-clock register, includi
 reg_rst_n       4 reg_clk cycles              the register port's handshake state
 =============== ============================= ======================================
 
-A reset takes effect on the second rising edge of its clock after the pin
-falls, and ends on the second rising edge after the pin rises. While a domain
+The synchronized reset is asserted on the second rising edge of its clock
+after the pin falls, so every register of the domain is cleared on the third
+edge. Release follows the same count after the pin rises. While a domain
 is in reset its ports are quiet: the AXI valids and readies, ``det_valid`` and
 ``reg_ack`` are 0, and no transfer is accepted.
 
@@ -286,11 +287,20 @@ A core reset alone stops any run at once. Bursts in flight and a core partly
 sent on the detector stream are abandoned. The NoC stop's AXI port and the
 detector's input share ``core_rst_n`` with this block, so both ends of every
 link are cleared together and the next transfer on each link starts a new
-burst or a new core. A register access in flight is held by the register port
-and performed by the core after its reset ends, so the host sees it complete
-normally. The core's read-data holding register is not reset, so an
-acknowledge that was already on its way when the core reset returns the value
-that was read.
+burst or a new core.
+
+A register access in flight over a core reset completes normally for the
+host, with one of two outcomes:
+
+- If the core had raised its acknowledge before the reset, the acknowledge is
+  kept until the port drops its request, and the access completes with the
+  value that was read, because the core's read-data holding register is not
+  reset. A write has taken effect and is then cleared by the reset.
+- Otherwise the port holds the request, and the core performs the access
+  after its reset ends. A read then returns the value after reset, and a
+  write takes effect after reset.
+
+The core raises no new acknowledge while it is in reset.
 
 A register port reset alone drops any access in flight without completing it.
 The core completes or ignores its side of that access: a write that had

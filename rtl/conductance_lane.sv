@@ -17,6 +17,13 @@ module conductance_lane (
   output logic [7:0]  conductance
 );
 
+  logic signed [16:0] dx_top;
+  logic signed [16:0] dx_middle;
+  logic signed [16:0] dx_bottom;
+  logic signed [16:0] dy_left;
+  logic signed [16:0] dy_middle;
+  logic signed [16:0] dy_right;
+
   logic signed [17:0] dx_outer;
   logic signed [16:0] dx_inner;
   logic signed [17:0] dy_outer;
@@ -57,16 +64,20 @@ module conductance_lane (
 
   // Differences
   always_ff @(posedge clk) begin
-    dx_outer <= 18'($signed({1'b0, north_east}) - $signed({1'b0, north_west}))
-              + 18'($signed({1'b0, south_east}) - $signed({1'b0, south_west}));
-    dx_inner <= $signed({1'b0, east}) - $signed({1'b0, west});
-    dy_outer <= 18'($signed({1'b0, south_west}) - $signed({1'b0, north_west}))
-              + 18'($signed({1'b0, south_east}) - $signed({1'b0, north_east}));
-    dy_inner <= $signed({1'b0, south}) - $signed({1'b0, north});
+    dx_top    <= $signed({1'b0, north_east}) - $signed({1'b0, north_west});
+    dx_middle <= $signed({1'b0, east}) - $signed({1'b0, west});
+    dx_bottom <= $signed({1'b0, south_east}) - $signed({1'b0, south_west});
+    dy_left   <= $signed({1'b0, south_west}) - $signed({1'b0, north_west});
+    dy_middle <= $signed({1'b0, south}) - $signed({1'b0, north});
+    dy_right  <= $signed({1'b0, south_east}) - $signed({1'b0, north_east});
   end
 
   // Scharr sums and magnitudes
   always_comb begin
+    dx_outer = 18'(dx_top) + 18'(dx_bottom);
+    dx_inner = dx_middle;
+    dy_outer = 18'(dy_left) + 18'(dy_right);
+    dy_inner = dy_middle;
     gx = 21'(dx_outer) * 21'sd3 + 21'(dx_inner) * 21'sd10;
     gy = 21'(dy_outer) * 21'sd3 + 21'(dy_inner) * 21'sd10;
   end
