@@ -21,9 +21,31 @@ module conductance_engine (
   // Every strip of eight columns takes 67 row steps of two cycles. Row 0 is
   // read four times, so the top rows are smoothed as if the tile went on with
   // copies of row 0 and never see the previous strip. The word of row r is
-  // written 15 row steps after step r of its strip.
+  // written 16 row steps after step r of its strip.
   localparam int STRIP_STEPS = 67;
-  localparam int WRITE_DELAY = 15;
+  localparam int WRITE_DELAY = 16;
+
+  // Binomial taps 1 4 6 4 1 and a rounding row, in carry-save form and added once
+  function automatic logic [23:0] binomial(logic [23:0] a, logic [23:0] b, logic [23:0] c,
+                                           logic [23:0] d, logic [23:0] e, logic [23:0] round);
+    logic [1:0][23:0] first;
+    logic [1:0][23:0] second;
+    logic [1:0][23:0] third;
+    logic [1:0][23:0] fourth;
+    logic [1:0][23:0] fifth;
+
+    first  = compress(a, e, b << 2);
+    second = compress(d << 2, c << 2, c << 1);
+    third  = compress(first[0], first[1], second[0]);
+    fourth = compress(third[0], third[1], second[1]);
+    fifth  = compress(fourth[0], fourth[1], round);
+    return fifth[0] + fifth[1];
+  endfunction
+
+  function automatic logic [1:0][23:0] compress(logic [23:0] a, logic [23:0] b, logic [23:0] c);
+    compress[0] = a ^ b ^ c;
+    compress[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
 
   // ==========================================================================
   // Control
@@ -64,8 +86,8 @@ module conductance_engine (
   logic [5:0] read_row;
   logic [1:0] word_offset [4];
   logic [1:0] column_quad [4];
-  logic [3:0] read_mask [2];
-  logic       read_parity [3];
+  logic [3:0] read_mask [1];
+  logic       read_parity [2];
 
   // Words 2s - 1 to 2s + 2 of the row hold columns 8s - 4 to 8s + 11
   always_comb begin
@@ -114,9 +136,7 @@ module conductance_engine (
     if (phase)
       read_parity[0] <= read_strip[0];
     read_parity[1] <= read_parity[0];
-    read_parity[2] <= read_parity[1];
     read_mask[0]   <= lrd_req;
-    read_mask[1]   <= read_mask[0];
   end
 
   // ==========================================================================
@@ -124,21 +144,32 @@ module conductance_engine (
   // ==========================================================================
 
   logic [15:0] row_pixel [16];
-  logic [1:0]  first_bank;
-  logic [1:0]  capture_bank [4];
 
-  // Word 2s - 1 sits in bank 3 for even strips and bank 1 for odd ones
-  always_comb begin
-    first_bank = {!read_parity[2], 1'b1};
-    for (int j = 0; j < 4; j++)
-      capture_bank[j] = 2'(j) + first_bank;
-  end
+  // Word 2s - 1 sits in bank 3 for even strips and bank 1 for odd ones. The
+  // capture controls are copied for every half word and kept apart in
+  // synthesis, to keep each select below about 64 loads.
+  for (genvar h = 0; h < 8; h++) begin : capture
+    logic       capture_phase;
+    logic       parity;
+    logic [3:0] mask;
+    logic [1:0] bank;
 
-  always_ff @(posedge clk) begin
-    if (!phase) begin
-      for (int j = 0; j < 4; j++)
-        for (int k = 0; k < 4; k++)
-          row_pixel[4*j + k] <= read_mask[1][capture_bank[j]] ? lrd_data[64*capture_bank[j] + 16*k +: 16] : '0;
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        capture_phase <= 1'b0;
+      else
+        capture_phase <= start ? 1'b1 : !phase;
+      parity <= read_parity[1];
+      mask   <= read_mask[0];
+    end
+
+    assign bank = 2'(h / 2) + {!parity, 1'b1};
+
+    always_ff @(posedge clk) begin
+      if (!capture_phase)
+        for (int k = 0; k < 2; k++)
+          row_pixel[2*h + k] <= mask[bank] ? lrd_data[64*bank + 32*(h % 2) + 16*k +: 16] : '0;
     end
   end
 
@@ -147,32 +178,35 @@ module conductance_engine (
   // ==========================================================================
 
   // Five units cover window columns 0 to 4 (strip columns -1 to 3) in one
-  // cycle and window columns 5 to 9 (strip columns 4 to 8) in the next.
+  // cycle and window columns 5 to 9 (strip columns 4 to 8) in the next. Both
+  // halves share one history that shifts every cycle, so the entries of one
+  // half are every second one.
   logic [15:0] horizontal_tap [5][5];
   logic [19:0] horizontal_sum [5];
-  logic [19:0] horizontal_window [10][5];
+  logic [19:0] horizontal_history [5][9];
 
-  always_comb begin
-    for (int u = 0; u < 5; u++) begin
-      for (int j = 0; j < 5; j++)
-        horizontal_tap[u][j] = phase ? row_pixel[u+j+1] : row_pixel[u+j+6];
-      horizontal_sum[u] = 20'(horizontal_tap[u][0]) + 20'(horizontal_tap[u][4])
-                        + ((20'(horizontal_tap[u][1]) + 20'(horizontal_tap[u][3])) << 2)
-                        + (20'(horizontal_tap[u][2]) << 2) + (20'(horizontal_tap[u][2]) << 1);
-    end
-  end
+  for (genvar u = 0; u < 5; u++) begin : horizontal
+    for (genvar j = 0; j < 5; j++) begin : tap
+      logic tap_phase;
 
-  always_ff @(posedge clk) begin
-    for (int u = 0; u < 5; u++) begin
-      if (phase) begin
-        horizontal_window[u][0] <= horizontal_sum[u];
-        for (int k = 1; k < 5; k++)
-          horizontal_window[u][k] <= horizontal_window[u][k-1];
-      end else begin
-        horizontal_window[u+5][0] <= horizontal_sum[u];
-        for (int k = 1; k < 5; k++)
-          horizontal_window[u+5][k] <= horizontal_window[u+5][k-1];
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          tap_phase <= 1'b0;
+        else
+          tap_phase <= start ? 1'b1 : !phase;
       end
+
+      assign horizontal_tap[u][j] = tap_phase ? row_pixel[u+j+1] : row_pixel[u+j+6];
+    end
+
+    assign horizontal_sum[u] = 20'(binomial(24'(horizontal_tap[u][0]), 24'(horizontal_tap[u][1]), 24'(horizontal_tap[u][2]),
+                                            24'(horizontal_tap[u][3]), 24'(horizontal_tap[u][4]), 24'd0));
+
+    always_ff @(posedge clk) begin
+      horizontal_history[u][0] <= horizontal_sum[u];
+      for (int k = 1; k < 9; k++)
+        horizontal_history[u][k] <= horizontal_history[u][k-1];
     end
   end
 
@@ -180,35 +214,23 @@ module conductance_engine (
   // Vertical smoothing
   // ==========================================================================
 
-  logic [19:0] vertical_tap [5][5];
+  // The smoothed columns share one history as well. In a cycle of phase 0,
+  // entry 2i holds the right half and entry 2i + 1 the left half of the row
+  // i steps back. In a cycle of phase 1 both are one entry further on.
   logic [15:0] smoothed [5];
-  logic [15:0] smoothed_held [5];
-  logic [15:0] smoothed_window [10][3];
+  logic [15:0] smoothed_history [5][7];
 
   always_comb begin
-    for (int u = 0; u < 5; u++) begin
-      for (int i = 0; i < 5; i++)
-        vertical_tap[u][i] = phase ? horizontal_window[u+5][i] : horizontal_window[u][i];
-      smoothed[u] = 16'((24'(vertical_tap[u][0]) + 24'(vertical_tap[u][4])
-                         + ((24'(vertical_tap[u][1]) + 24'(vertical_tap[u][3])) << 2)
-                         + (24'(vertical_tap[u][2]) << 2) + (24'(vertical_tap[u][2]) << 1) + 24'd128) >> 8);
-    end
+    for (int u = 0; u < 5; u++)
+      smoothed[u] = 16'(binomial(24'(horizontal_history[u][0]), 24'(horizontal_history[u][2]), 24'(horizontal_history[u][4]),
+                                 24'(horizontal_history[u][6]), 24'(horizontal_history[u][8]), 24'd128) >> 8);
   end
 
-  // The left half waits one cycle so that all ten columns shift together.
   always_ff @(posedge clk) begin
-    if (!phase) begin
-      for (int u = 0; u < 5; u++)
-        smoothed_held[u] <= smoothed[u];
-    end else begin
-      for (int u = 0; u < 5; u++) begin
-        smoothed_window[u][0]   <= smoothed_held[u];
-        smoothed_window[u+5][0] <= smoothed[u];
-        for (int k = 1; k < 3; k++) begin
-          smoothed_window[u][k]   <= smoothed_window[u][k-1];
-          smoothed_window[u+5][k] <= smoothed_window[u+5][k-1];
-        end
-      end
+    for (int u = 0; u < 5; u++) begin
+      smoothed_history[u][0] <= smoothed[u];
+      for (int k = 1; k < 7; k++)
+        smoothed_history[u][k] <= smoothed_history[u][k-1];
     end
   end
 
@@ -221,15 +243,36 @@ module conductance_engine (
 
   assign lane_enable = busy | !rst_n;
 
-  // Lane k takes strip column k in one cycle and column k + 4 in the next
+  // Lane k takes strip column k in one cycle and column k + 4 in the next.
+  // Unit u holds window columns u and u + 5. Each neighbour column of a lane has its own copy of the phase, kept apart
+  // in synthesis, because one register would drive about 600 mux inputs.
   for (genvar k = 0; k < 4; k++) begin : lane
     logic        lane_clk;
     logic [15:0] neighbours [3][3];
 
-    always_comb begin
-      for (int dx = 0; dx < 3; dx++)
-        for (int dy = 0; dy < 3; dy++)
-          neighbours[dx][dy] = phase ? smoothed_window[k+4+dx][2-dy] : smoothed_window[k+dx][2-dy];
+    for (genvar dx = 0; dx < 3; dx++) begin : column
+      localparam int LEFT  = k + dx;
+      localparam int RIGHT = k + dx - 1;
+
+      for (genvar dy = 0; dy < 3; dy++) begin : row
+        logic select_phase;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+          if (!rst_n)
+            select_phase <= 1'b0;
+          else
+            select_phase <= start ? 1'b1 : !phase;
+        end
+
+        if (LEFT < 5 && RIGHT >= 0) begin : inner
+          assign neighbours[dx][dy] = select_phase ? smoothed_history[RIGHT][5-2*dy] : smoothed_history[LEFT][5-2*dy];
+        end else if (RIGHT < 0) begin : first
+          assign neighbours[dx][dy] = select_phase ? smoothed_history[4][6-2*dy] : smoothed_history[LEFT][5-2*dy];
+        end else begin : last
+          assign neighbours[dx][dy] = select_phase ? smoothed_history[RIGHT][5-2*dy] : smoothed_history[0][4-2*dy];
+        end
+      end
     end
 
     clock_gate gate (

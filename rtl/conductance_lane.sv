@@ -17,6 +17,9 @@ module conductance_lane (
   output logic [7:0]  conductance
 );
 
+  logic [15:0]        inv_k2_held;
+  logic [15:0]        window [3][3];
+
   logic signed [16:0] dx_top;
   logic signed [16:0] dx_middle;
   logic signed [16:0] dx_bottom;
@@ -24,23 +27,31 @@ module conductance_lane (
   logic signed [16:0] dy_middle;
   logic signed [16:0] dy_right;
 
-  logic signed [17:0] dx_outer;
-  logic signed [16:0] dx_inner;
-  logic signed [17:0] dy_outer;
-  logic signed [16:0] dy_inner;
-  logic signed [20:0] gx;
-  logic signed [20:0] gy;
+  logic [20:0]        gx;
+  logic [20:0]        gy;
 
   logic [14:0]        ax;
   logic [14:0]        ay;
 
-  logic [29:0]        ax_square;
-  logic [29:0]        ay_square;
+  logic [31:0]        square_product [30];
+  logic [31:0]        square_first [20];
+  logic [31:0]        square_second [14];
+  logic [31:0]        square_third [10];
+  logic [31:0]        square_fourth [7];
+  logic [31:0]        square_fifth [5];
+  logic [31:0]        square_rows [4];
+  logic [1:0][31:0]   magnitude_first;
+  logic [1:0][31:0]   magnitude_second;
 
   logic [30:0]        magnitude;
 
-  logic [30:0]        scaled_low;
-  logic [38:0]        scaled_high;
+  logic [47:0]        contrast_product [17];
+  logic [47:0]        contrast_first [12];
+  logic [47:0]        contrast_second [8];
+  logic [47:0]        contrast_third [6];
+  logic [47:0]        contrast_rows [4];
+  logic [1:0][47:0]   contrast_fourth;
+  logic [1:0][47:0]   contrast_fifth;
 
   logic [31:0]        y;
 
@@ -57,56 +68,166 @@ module conductance_lane (
   logic [7:0]         weight_table;
   logic [4:0]         shift_table;
 
+  logic [23:0]        interpolation_product [10];
+  logic [23:0]        interpolation_first [7];
+  logic [23:0]        interpolation_second [5];
+  logic [1:0][23:0]   interpolation_third;
+  logic [1:0][23:0]   interpolation_fourth;
+  logic [1:0][23:0]   interpolation_fifth;
+
   logic [15:0]        reciprocal;
   logic [4:0]         shift_reciprocal;
 
   logic [9:0]         quotient;
 
+  // Carry-save adder rows. Products and sums are reduced to two rows and
+  // added once, because the array multiplier of the library map is far too
+  // slow for a lane stage.
+  function automatic logic [1:0][23:0] compress24(logic [23:0] a, logic [23:0] b, logic [23:0] c);
+    compress24[0] = a ^ b ^ c;
+    compress24[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  function automatic logic [1:0][31:0] compress32(logic [31:0] a, logic [31:0] b, logic [31:0] c);
+    compress32[0] = a ^ b ^ c;
+    compress32[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  function automatic logic [1:0][47:0] compress48(logic [47:0] a, logic [47:0] b, logic [47:0] c);
+    compress48[0] = a ^ b ^ c;
+    compress48[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // 3 (top + bottom) + 10 middle
+  function automatic logic [23:0] scharr(logic signed [16:0] top, logic signed [16:0] bottom, logic signed [16:0] middle);
+    logic [23:0]      rows [6];
+    logic [1:0][23:0] first;
+    logic [1:0][23:0] second;
+    logic [1:0][23:0] third;
+    logic [1:0][23:0] fourth;
+
+    rows[0] = 24'(top);
+    rows[1] = 24'(top) << 1;
+    rows[2] = 24'(bottom);
+    rows[3] = 24'(bottom) << 1;
+    rows[4] = 24'(middle) << 1;
+    rows[5] = 24'(middle) << 3;
+    first  = compress24(rows[0], rows[1], rows[2]);
+    second = compress24(rows[3], rows[4], rows[5]);
+    third  = compress24(first[0], first[1], second[0]);
+    fourth = compress24(third[0], third[1], second[1]);
+    return fourth[0] + fourth[1];
+  endfunction
+
+  // The contrast is copied into every lane, so that the broadcast net has
+  // one load per lane.
+  always_ff @(posedge clk) begin
+    inv_k2_held <= inv_k2;
+  end
+
+  // Neighbourhood capture
+  always_ff @(posedge clk) begin
+    window[0][0] <= north_west;
+    window[1][0] <= north;
+    window[2][0] <= north_east;
+    window[0][1] <= west;
+    window[2][1] <= east;
+    window[0][2] <= south_west;
+    window[1][2] <= south;
+    window[2][2] <= south_east;
+  end
+
   // Differences
   always_ff @(posedge clk) begin
-    dx_top    <= $signed({1'b0, north_east}) - $signed({1'b0, north_west});
-    dx_middle <= $signed({1'b0, east}) - $signed({1'b0, west});
-    dx_bottom <= $signed({1'b0, south_east}) - $signed({1'b0, south_west});
-    dy_left   <= $signed({1'b0, south_west}) - $signed({1'b0, north_west});
-    dy_middle <= $signed({1'b0, south}) - $signed({1'b0, north});
-    dy_right  <= $signed({1'b0, south_east}) - $signed({1'b0, north_east});
+    dx_top    <= $signed({1'b0, window[2][0]}) - $signed({1'b0, window[0][0]});
+    dx_middle <= $signed({1'b0, window[2][1]}) - $signed({1'b0, window[0][1]});
+    dx_bottom <= $signed({1'b0, window[2][2]}) - $signed({1'b0, window[0][2]});
+    dy_left   <= $signed({1'b0, window[0][2]}) - $signed({1'b0, window[0][0]});
+    dy_middle <= $signed({1'b0, window[1][2]}) - $signed({1'b0, window[1][0]});
+    dy_right  <= $signed({1'b0, window[2][2]}) - $signed({1'b0, window[2][0]});
   end
 
-  // Scharr sums and magnitudes
+  // Scharr sums
+  always_ff @(posedge clk) begin
+    gx <= 21'(scharr(dx_top, dx_bottom, dx_middle));
+    gy <= 21'(scharr(dy_left, dy_right, dy_middle));
+  end
+
+  // Magnitudes. For a negative sum, -G >> 5 is ~G >> 5 plus one when the
+  // five low bits of G are zero.
+  always_ff @(posedge clk) begin
+    ax <= gx[20] ? 15'(~gx[19:5]) + 15'(gx[4:0] == '0) : gx[19:5];
+    ay <= gy[20] ? 15'(~gy[19:5]) + 15'(gy[4:0] == '0) : gy[19:5];
+  end
+
+  // Square rows, reduced to two rows each
   always_comb begin
-    dx_outer = 18'(dx_top) + 18'(dx_bottom);
-    dx_inner = dx_middle;
-    dy_outer = 18'(dy_left) + 18'(dy_right);
-    dy_inner = dy_middle;
-    gx = 21'(dx_outer) * 21'sd3 + 21'(dx_inner) * 21'sd10;
-    gy = 21'(dy_outer) * 21'sd3 + 21'(dy_inner) * 21'sd10;
+    for (int j = 0; j < 15; j++) begin
+      square_product[j]      = ax[j] ? 32'(ax) << j : '0;
+      square_product[j + 15] = ay[j] ? 32'(ay) << j : '0;
+    end
+    for (int g = 0; g < 10; g++)
+      {square_first[2*g+1], square_first[2*g]} = compress32(square_product[3*g], square_product[3*g+1], square_product[3*g+2]);
+    for (int g = 0; g < 6; g++)
+      {square_second[2*g+1], square_second[2*g]} = compress32(square_first[3*g], square_first[3*g+1], square_first[3*g+2]);
+    square_second[12] = square_first[18];
+    square_second[13] = square_first[19];
+    for (int g = 0; g < 4; g++)
+      {square_third[2*g+1], square_third[2*g]} = compress32(square_second[3*g], square_second[3*g+1], square_second[3*g+2]);
+    square_third[8] = square_second[12];
+    square_third[9] = square_second[13];
+    for (int g = 0; g < 3; g++)
+      {square_fourth[2*g+1], square_fourth[2*g]} = compress32(square_third[3*g], square_third[3*g+1], square_third[3*g+2]);
+    square_fourth[6] = square_third[9];
+  end
+
+  always_comb begin
+    {square_fifth[1], square_fifth[0]} = compress32(square_fourth[0], square_fourth[1], square_fourth[2]);
+    {square_fifth[3], square_fifth[2]} = compress32(square_fourth[3], square_fourth[4], square_fourth[5]);
+    square_fifth[4] = square_fourth[6];
   end
 
   always_ff @(posedge clk) begin
-    ax <= 15'((gx < 0 ? -gx : gx) >>> 5);
-    ay <= 15'((gy < 0 ? -gy : gy) >>> 5);
+    {square_rows[1], square_rows[0]} <= compress32(square_fifth[0], square_fifth[1], square_fifth[2]);
+    square_rows[2] <= square_fifth[3];
+    square_rows[3] <= square_fifth[4];
   end
 
-  // Squares
+  assign magnitude_first  = compress32(square_rows[0], square_rows[1], square_rows[2]);
+  assign magnitude_second = compress32(magnitude_first[0], magnitude_first[1], square_rows[3]);
+
   always_ff @(posedge clk) begin
-    ax_square <= ax * ax;
-    ay_square <= ay * ay;
+    magnitude <= 31'(magnitude_second[0] + magnitude_second[1]);
+  end
+
+  // Contrast product rows, with 65536 << 16 for Y = X + 65536
+  always_comb begin
+    for (int j = 0; j < 16; j++)
+      contrast_product[j] = inv_k2_held[j] ? 48'(magnitude) << j : '0;
+    contrast_product[16] = 48'h1_0000_0000;
+    for (int g = 0; g < 5; g++)
+      {contrast_first[2*g+1], contrast_first[2*g]} = compress48(contrast_product[3*g], contrast_product[3*g+1], contrast_product[3*g+2]);
+    contrast_first[10] = contrast_product[15];
+    contrast_first[11] = contrast_product[16];
+    for (int g = 0; g < 4; g++)
+      {contrast_second[2*g+1], contrast_second[2*g]} = compress48(contrast_first[3*g], contrast_first[3*g+1], contrast_first[3*g+2]);
+    for (int g = 0; g < 2; g++)
+      {contrast_third[2*g+1], contrast_third[2*g]} = compress48(contrast_second[3*g], contrast_second[3*g+1], contrast_second[3*g+2]);
+    contrast_third[4] = contrast_second[6];
+    contrast_third[5] = contrast_second[7];
   end
 
   always_ff @(posedge clk) begin
-    magnitude <= 31'(ax_square) + 31'(ay_square);
+    for (int g = 0; g < 2; g++)
+      {contrast_rows[2*g+1], contrast_rows[2*g]} <= compress48(contrast_third[3*g], contrast_third[3*g+1], contrast_third[3*g+2]);
   end
 
-  // Contrast product halves. The low eight bits of the low half never meet
-  // the high half, so they are dropped.
-  always_ff @(posedge clk) begin
-    scaled_low  <= 31'((39'(magnitude) * 39'(inv_k2[7:0])) >> 8);
-    scaled_high <= 39'(magnitude) * 39'(inv_k2[15:8]);
-  end
+  assign contrast_fourth = compress48(contrast_rows[0], contrast_rows[1], contrast_rows[2]);
+  assign contrast_fifth  = compress48(contrast_fourth[0], contrast_fourth[1], contrast_rows[3]);
 
-  // Y = X + 65536. Bits 2 to 0 of Y never reach the fraction.
+  // Bits 2 to 0 of Y never reach the fraction
   always_ff @(posedge clk) begin
-    y <= {29'((40'(scaled_low) + 40'(scaled_high) + 40'h100_0000) >> 11), 3'b000};
+    y <= {29'((contrast_fifth[0] + contrast_fifth[1]) >> 19), 3'b000};
   end
 
   // Leading one, always in bits 31 to 16
@@ -138,9 +259,26 @@ module conductance_lane (
   end
 
   // base - floor((slope * weight + 128) / 256) is taken as one sum,
-  // floor((256 base + 127 - slope * weight) / 256), to save a carry chain.
+  // floor((256 base + 127 - slope * weight) / 256), with the product rows
+  // inverted and a carry in of one for each.
+  always_comb begin
+    interpolation_product[0] = {base, 8'd127};
+    interpolation_product[1] = 24'd8;
+    for (int j = 0; j < 8; j++)
+      interpolation_product[j + 2] = ~(weight_table[j] ? 24'(slope) << j : '0);
+    for (int g = 0; g < 3; g++)
+      {interpolation_first[2*g+1], interpolation_first[2*g]} = compress24(interpolation_product[3*g], interpolation_product[3*g+1], interpolation_product[3*g+2]);
+    interpolation_first[6] = interpolation_product[9];
+    for (int g = 0; g < 2; g++)
+      {interpolation_second[2*g+1], interpolation_second[2*g]} = compress24(interpolation_first[3*g], interpolation_first[3*g+1], interpolation_first[3*g+2]);
+    interpolation_second[4] = interpolation_first[6];
+    interpolation_third = compress24(interpolation_second[0], interpolation_second[1], interpolation_second[2]);
+    interpolation_fourth = compress24(interpolation_third[0], interpolation_third[1], interpolation_second[3]);
+    interpolation_fifth = compress24(interpolation_fourth[0], interpolation_fourth[1], interpolation_second[4]);
+  end
+
   always_ff @(posedge clk) begin
-    reciprocal       <= 16'(({base, 8'd127} - 24'(slope * weight_table)) >> 8);
+    reciprocal       <= 16'((interpolation_fifth[0] + interpolation_fifth[1]) >> 8);
     shift_reciprocal <= shift_table;
   end
 

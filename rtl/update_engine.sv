@@ -30,11 +30,11 @@ module update_engine #(
   localparam int LAST_HEAD          = (4095 + 64) / LANES * LANES;
   localparam int HISTORY_AGES       = LANES + 64;
 
-  // Group k is requested in cycle k + 3 after start, reaches the lanes in
-  // cycle k + 6 and leaves them as new levels in cycle k + 11. The position
-  // counters start that many groups early.
+  // Group k is requested in cycle k + 3 after start, is extracted in cycle
+  // k + 6, reaches the lanes in cycle k + 7 and leaves them as new levels in
+  // cycle k + 12. The position counters start that many groups early.
   localparam int HEAD_START  = -5 * LANES;
-  localparam int WRITE_START = -10 * LANES - 64;
+  localparam int WRITE_START = -11 * LANES - 64;
 
   // ==========================================================================
   // Control
@@ -84,10 +84,10 @@ module update_engine #(
   logic [9:0]         conductance_word [2];
 
   // Request meta, delayed to the window stage
-  logic [2:0]         level_shift [3];
-  logic [1:0]         level_bank [3];
-  logic [1:0]         conductance_shift [3];
-  logic               conductance_bank [3];
+  logic [2:0]         level_shift [2];
+  logic [1:0]         level_bank [2];
+  logic [1:0]         conductance_shift [2];
+  logic               conductance_bank [2];
 
   // One prefill cycle loads the first conductance word, because a group of
   // ten lanes spans three conductance words and the buffer has only two banks.
@@ -156,27 +156,23 @@ module update_engine #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < 2; i++) begin
         level_shift[i]       <= '0;
         conductance_shift[i] <= '0;
       end
     end else begin
       level_shift[0]       <= fetch_active ? level_count : 3'd0;
       conductance_shift[0] <= fetch_active ? conductance_count : 2'd0;
-      for (int i = 1; i < 3; i++) begin
-        level_shift[i]       <= level_shift[i-1];
-        conductance_shift[i] <= conductance_shift[i-1];
-      end
+      level_shift[1]       <= level_shift[0];
+      conductance_shift[1] <= conductance_shift[0];
     end
   end
 
   always_ff @(posedge clk) begin
     level_bank[0]       <= level_next[1:0];
     conductance_bank[0] <= conductance_next[0];
-    for (int i = 1; i < 3; i++) begin
-      level_bank[i]       <= level_bank[i-1];
-      conductance_bank[i] <= conductance_bank[i-1];
-    end
+    level_bank[1]       <= level_bank[0];
+    conductance_bank[1] <= conductance_bank[0];
   end
 
   // ==========================================================================
@@ -187,28 +183,71 @@ module update_engine #(
   logic [64*CONDUCTANCE_WINDOW-1:0]   conductance_window;
   logic [64*LEVEL_WINDOW+255:0]       level_joined;
   logic [64*CONDUCTANCE_WINDOW+127:0] conductance_joined;
-  logic [1:0]                         arrival_bank [4];
-  logic                               conductance_arrival_bank [2];
 
-  // Arrivals in word order above the window, then shift by the arrival count
-  always_comb begin
-    level_joined[64*LEVEL_WINDOW-1:0] = level_window;
-    for (int j = 0; j < 4; j++) begin
-      arrival_bank[j] = 2'(j) + level_bank[2];
-      level_joined[64*LEVEL_WINDOW + 64*j +: 64] = lrd_data[64*arrival_bank[j] +: 64];
+  // The last meta stage is copied for every 16 bits of the windows, so that
+  // no select drives more than about 64 mux inputs. The copies are kept
+  // apart in synthesis.
+  assign level_joined[64*LEVEL_WINDOW-1:0]             = level_window;
+  assign conductance_joined[64*CONDUCTANCE_WINDOW-1:0] = conductance_window;
+
+  // Arrivals in word order above the window
+  for (genvar h = 0; h < 16; h++) begin : level_arrival
+    logic [1:0] bank;
+    logic [1:0] source;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      bank <= level_bank[1];
     end
 
-    conductance_joined[64*CONDUCTANCE_WINDOW-1:0] = conductance_window;
-    for (int j = 0; j < 2; j++) begin
-      conductance_arrival_bank[j] = 1'(j) ^ conductance_bank[2];
-      conductance_joined[64*CONDUCTANCE_WINDOW + 64*j +: 64] =
-        grd_data[64*conductance_arrival_bank[j] +: 64];
+    assign source = 2'(h / 4) + bank;
+    assign level_joined[64*LEVEL_WINDOW + 16*h +: 16] = lrd_data[64*source + 16*(h % 4) +: 16];
+  end
+
+  for (genvar h = 0; h < 8; h++) begin : conductance_arrival
+    logic bank;
+    logic source;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      bank <= conductance_bank[1];
+    end
+
+    assign source = 1'(h / 4) ^ bank;
+    assign conductance_joined[64*CONDUCTANCE_WINDOW + 16*h +: 16] = grd_data[64*source + 16*(h % 4) +: 16];
+  end
+
+  // Shift by the arrival count
+  for (genvar h = 0; h < 4 * LEVEL_WINDOW; h++) begin : level_slot
+    logic [2:0] shift;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        shift <= '0;
+      else
+        shift <= level_shift[1];
+    end
+
+    always_ff @(posedge clk) begin
+      level_window[16*h +: 16] <= level_joined[64*shift + 16*h +: 16];
     end
   end
 
-  always_ff @(posedge clk) begin
-    level_window       <= level_joined[64*level_shift[2] +: 64*LEVEL_WINDOW];
-    conductance_window <= conductance_joined[64*conductance_shift[2] +: 64*CONDUCTANCE_WINDOW];
+  for (genvar h = 0; h < 4 * CONDUCTANCE_WINDOW; h++) begin : conductance_slot
+    logic [1:0] shift;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        shift <= '0;
+      else
+        shift <= conductance_shift[1];
+    end
+
+    always_ff @(posedge clk) begin
+      conductance_window[16*h +: 16] <= conductance_joined[64*shift + 16*h +: 16];
+    end
   end
 
   // ==========================================================================
@@ -231,7 +270,6 @@ module update_engine #(
   logic [25:0]        east_flux [LANES];
   logic [25:0]        west_flux [LANES];
   logic [25:0]        south_flux_tap [LANES];
-  logic [17:0]        updated [LANES];
   logic [15:0]        new_level [LANES];
   logic [25:0]        wrapped_flux;
 
@@ -258,10 +296,10 @@ module update_engine #(
       head_position <= head_next;
   end
 
-  // Plane border masks of each lane's center pixel, one cycle ahead
+  // Plane border masks of each lane's center pixel
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      pixel[i]         = head_next - 14'sd64 + 14'(i);
+      pixel[i]         = head_position - 14'sd64 + 14'(i);
       row[i]           = pixel[i][11:6];
       column[i]        = pixel[i][5:0];
       center_inside[i] = !(border_held[0] && column[i] < 6'd8) && !(border_held[1] && column[i] >= 6'd56)
@@ -275,14 +313,6 @@ module update_engine #(
     for (int i = 0; i < LANES; i++) begin
       east_open[i]  <= pixel[i][13:12] == 2'b00 && column[i] != 6'd63 && center_inside[i] && east_inside[i];
       south_open[i] <= pixel[i][13:12] == 2'b00 && row[i] != 6'd63 && center_inside[i] && south_inside[i];
-    end
-  end
-
-  // Group extraction
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      head_level[i]       = level_window[16*(32'(head_position[1:0]) + i) +: 16];
-      head_conductance[i] = conductance_window[8*(32'(head_position[2:0]) + i) +: 8];
     end
   end
 
@@ -304,8 +334,24 @@ module update_engine #(
     localparam int DEPTH = (64 + i) / LANES;
 
     logic                lane_clk;
+    logic [1:0]          level_select;
+    logic [2:0]          conductance_select;
     logic [16*DEPTH-1:0] level_column;
     logic [8*DEPTH-1:0]  conductance_column;
+
+    // Every lane has its own copies of the window offset, kept apart in
+    // synthesis, because one register would drive about 300 mux inputs.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      level_select       <= head_next[1:0];
+      conductance_select <= head_next[2:0];
+    end
+
+    // Group extraction
+    always_ff @(posedge clk) begin
+      head_level[i]       <= level_window[16*(32'(level_select) + i) +: 16];
+      head_conductance[i] <= conductance_window[8*(32'(conductance_select) + i) +: 8];
+    end
 
     clock_gate gate (
       .clk         (clk),
@@ -333,11 +379,8 @@ module update_engine #(
       .conductance_column (conductance_column),
       .south_flux_tap     (south_flux_tap[i]),
       .east_flux          (east_flux[i]),
-      .updated            (updated[i])
+      .new_level          (new_level[i])
     );
-
-    // Clamp to the pixel range
-    assign new_level[i] = updated[i][17] ? 16'h0000 : updated[i][16] ? 16'hFFFF : updated[i][15:0];
 
     // Column slot m holds the pixel of age LANES - 1 - i + (m + 1) LANES
     for (genvar m = 0; m < DEPTH; m++) begin : slot
@@ -352,6 +395,7 @@ module update_engine #(
   // ==========================================================================
 
   logic signed [13:0] write_position;
+  logic signed [13:0] write_next;
   logic signed [11:0] first_word;
   logic [1:0]         write_count;
   logic [1:0]         tail_offset;
@@ -360,15 +404,21 @@ module update_engine #(
   logic [1:0]         write_offset [4];
   logic signed [11:0] write_word [4];
   logic [3:0]         write_valid;
-  logic [3:0]         first_pixel [4];
+
+  always_comb begin
+    if (start)
+      write_next = 14'(WRITE_START);
+    else if (busy)
+      write_next = write_position + 14'(LANES);
+    else
+      write_next = write_position;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       write_position <= '0;
-    else if (start)
-      write_position <= 14'(WRITE_START);
-    else if (busy)
-      write_position <= write_position + 14'(LANES);
+    else
+      write_position <= write_next;
   end
 
   // Words whose last pixel is in this group, with up to three pixels of the
@@ -389,7 +439,6 @@ module update_engine #(
       write_offset[b] = 2'(b) - first_word[1:0];
       write_word[b]   = first_word + 12'(write_offset[b]);
       write_valid[b]  = busy && write_offset[b] < write_count && write_word[b][11:10] == 2'b00;
-      first_pixel[b]  = 4'd3 - 4'(tail_offset) + {write_offset[b], 2'b00};
     end
   end
 
@@ -412,10 +461,26 @@ module update_engine #(
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < 4; b++)
       lwr_addr[8*b +: 8] <= 8'(write_word[b] >>> 2);
-      for (int k = 0; k < 4; k++)
-        lwr_data[64*b + 16*k +: 16] <= merged[first_pixel[b] + 4'(k)];
+  end
+
+  // Every byte of the write words has its own registered copy of its merge
+  // index, kept apart in synthesis, because one select would drive about
+  // 1,000 mux inputs.
+  for (genvar x = 0; x < 32; x++) begin : byte_slot
+    logic [1:0] next_offset;
+    logic [3:0] source;
+
+    assign next_offset = 2'(x / 8) - write_next[3:2];
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      source <= 4'd3 - 4'(write_next[1:0]) + {next_offset, 2'b00} + 4'((x / 2) % 4);
+    end
+
+    always_ff @(posedge clk) begin
+      lwr_data[8*x +: 8] <= merged[source][8*(x % 2) +: 8];
     end
   end
 

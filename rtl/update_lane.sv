@@ -22,8 +22,10 @@ module update_lane #(
   output logic [8*DEPTH-1:0]  conductance_column,
   output logic [25:0]         south_flux_tap,
   output logic [25:0]         east_flux,
-  output logic [17:0]         updated
+  output logic [15:0]         new_level
 );
+
+  logic [15:0]         step_held;
 
   logic signed [16:0]  east_difference;
   logic signed [16:0]  south_difference;
@@ -35,14 +37,54 @@ module update_lane #(
   logic [26*DEPTH-1:0] south_history;
   logic [15:0]         level_flux;
 
-  logic signed [27:0]  flux_sum;
+  logic [1:0][45:0]    flux_first;
+  logic [1:0][45:0]    flux_second;
+  logic [1:0][45:0]    flux_third;
+  logic [27:0]         flux_sum;
   logic [15:0]         level_sum;
 
-  logic signed [28:0]  scaled_low;
-  logic signed [35:0]  scaled_high;
-  logic [15:0]         level_scaled;
+  logic [45:0]         step_product [18];
+  logic [45:0]         step_first [12];
+  logic [45:0]         step_second [8];
+  logic [45:0]         step_third [6];
+  logic [45:0]         step_rows [4];
 
-  logic signed [22:0]  level_new;
+  logic [1:0][45:0]    step_fourth;
+  logic [1:0][45:0]    step_fifth;
+  logic [23:0]         level_new;
+
+  // Carry-save adder rows. Products and sums are reduced to two rows and
+  // added once, because the array multiplier of the library map is far too
+  // slow for a lane stage.
+  function automatic logic [1:0][45:0] compress(logic [45:0] a, logic [45:0] b, logic [45:0] c);
+    compress[0] = a ^ b ^ c;
+    compress[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  function automatic logic [45:0] flux_product(logic signed [16:0] difference, logic [8:0] weight);
+    logic [45:0]      rows [9];
+    logic [45:0]      first [6];
+    logic [45:0]      second [4];
+    logic [45:0]      third [3];
+    logic [1:0][45:0] pair;
+
+    for (int j = 0; j < 9; j++)
+      rows[j] = weight[j] ? 46'($signed(difference)) << j : '0;
+    for (int g = 0; g < 3; g++)
+      {first[2*g+1], first[2*g]} = compress(rows[3*g], rows[3*g+1], rows[3*g+2]);
+    for (int g = 0; g < 2; g++)
+      {second[2*g+1], second[2*g]} = compress(first[3*g], first[3*g+1], first[3*g+2]);
+    {third[1], third[0]} = compress(second[0], second[1], second[2]);
+    third[2] = second[3];
+    pair = compress(third[0], third[1], third[2]);
+    return pair[0] + pair[1];
+  endfunction
+
+  // The step is copied into every lane, so that the broadcast net has one
+  // load per lane.
+  always_ff @(posedge clk) begin
+    step_held <= step;
+  end
 
   // A closed edge forces both factors to zero, so its flux is an exact zero
   // even while the history still holds pixels from before the substep.
@@ -56,8 +98,8 @@ module update_lane #(
 
   // Edge flux
   always_ff @(posedge clk) begin
-    east_flux  <= 26'(east_difference * $signed({1'b0, east_weight}));
-    south_flux <= 26'(south_difference * $signed({1'b0, south_weight}));
+    east_flux  <= 26'(flux_product(east_difference, east_weight));
+    south_flux <= 26'(flux_product(south_difference, south_weight));
     level_flux <= level_edge;
   end
 
@@ -70,26 +112,55 @@ module update_lane #(
 
   assign south_flux_tap = south_history[26*DEPTH-1 -: 26];
 
-  // Flux sum
+  // Flux sum, with the two negations as inverted rows and a carry in of two
+  always_comb begin
+    flux_first  = compress(46'($signed(east_flux)), ~46'($signed(west_flux)), 46'(south_flux));
+    flux_second = compress(flux_first[0], flux_first[1], ~46'($signed(north_flux)));
+    flux_third  = compress(flux_second[0], flux_second[1], 46'd2);
+  end
+
   always_ff @(posedge clk) begin
-    flux_sum  <= 28'($signed(east_flux)) - 28'($signed(west_flux)) + 28'(south_flux) - 28'($signed(north_flux));
+    flux_sum  <= 28'(flux_third[0] + flux_third[1]);
     level_sum <= level_flux;
   end
 
-  // Step product halves. The low eight bits of the low half never meet the
-  // high half, so they are dropped after the rounding constant is added.
-  always_ff @(posedge clk) begin
-    scaled_low   <= 29'((37'(flux_sum) * $signed({29'd0, step[7:0]}) + 37'sd2097152) >>> 8);
-    scaled_high  <= 36'(flux_sum) * $signed({28'd0, step[15:8]});
-    level_scaled <= level_sum;
+  // Step product rows, with the level and the rounding constant as two more
+  always_comb begin
+    for (int j = 0; j < 16; j++)
+      step_product[j] = step_held[j] ? 46'($signed(flux_sum)) << j : '0;
+    step_product[16] = {8'd0, level_sum, 22'd0};
+    step_product[17] = 46'd2097152;
+
+    for (int g = 0; g < 6; g++)
+      {step_first[2*g+1], step_first[2*g]} = compress(step_product[3*g], step_product[3*g+1], step_product[3*g+2]);
+    for (int g = 0; g < 4; g++)
+      {step_second[2*g+1], step_second[2*g]} = compress(step_first[3*g], step_first[3*g+1], step_first[3*g+2]);
+    for (int g = 0; g < 2; g++)
+      {step_third[2*g+1], step_third[2*g]} = compress(step_second[3*g], step_second[3*g+1], step_second[3*g+2]);
+    step_third[4] = step_second[6];
+    step_third[5] = step_second[7];
   end
 
-  // The level enters above the rounding bit, so L + delta is one sum
-  assign level_new = 23'((37'(scaled_high) + 37'(scaled_low) + $signed({7'd0, level_scaled, 14'd0})) >>> 14);
-
-  // Sign, overflow and low bits for the clamp
   always_ff @(posedge clk) begin
-    updated <= {level_new[22], !level_new[22] && level_new[21:16] != '0, level_new[15:0]};
+    for (int g = 0; g < 2; g++)
+      {step_rows[2*g+1], step_rows[2*g]} <= compress(step_third[3*g], step_third[3*g+1], step_third[3*g+2]);
+  end
+
+  // L + delta is one sum
+  always_comb begin
+    step_fourth = compress(step_rows[0], step_rows[1], step_rows[2]);
+    step_fifth  = compress(step_fourth[0], step_fourth[1], step_rows[3]);
+    level_new   = 24'((step_fifth[0] + step_fifth[1]) >> 22);
+  end
+
+  // Clamp to the pixel range
+  always_ff @(posedge clk) begin
+    if (level_new[23])
+      new_level <= '0;
+    else if (level_new[22:16] != '0)
+      new_level <= '1;
+    else
+      new_level <= level_new[15:0];
   end
 
 endmodule
