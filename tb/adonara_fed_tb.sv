@@ -495,8 +495,8 @@ module adonara_fed_tb;
     stride  = 24'(2 * width + 32);
   endtask
 
-  // Rows 4 KiB apart, starting one and two beats before a boundary, so every
-  // read of tile column 0 and every write of it would cross 4 KiB unsplit.
+  // Rows 4 KiB apart, starting one and two beats before a boundary, so the
+  // rows of tile column 0 cross 4 KiB on both managers unless split.
   task automatic crossing_layout();
     plane_a = 40'hA5_8000_0FC0;
     plane_b = 40'h5A_8010_0FE0;
@@ -591,9 +591,11 @@ module adonara_fed_tb;
     row    = CORE_SIZE * (tile / tiles_x) + int'(detector_beat) / BEATS_PER_ROW;
     column = CORE_SIZE * (tile % tiles_x) + 8 * (int'(detector_beat) % BEATS_PER_ROW);
     for (int i = 0; i < 8; i++) begin
-      if (det_data[16*i +: 16] !== expected_pixel(level, column + i, row))
+      if (det_data[16*i +: 16] !== expected_pixel(level, column + i, row)) begin
         fail($sformatf("detector level %0d pixel (%0d, %0d) is %h, expected %h",
                        level, column + i, row, det_data[16*i +: 16], expected_pixel(level, column + i, row)));
+        return;
+      end
     end
     if (detector_beat == 287)
       next_core++;
@@ -619,22 +621,29 @@ module adonara_fed_tb;
       plane_level = 1;
     end else begin
       fail($sformatf("write at %h outside both planes", commit_address));
+      return;
     end
     offset = commit_address - base;
     row    = int'(offset / 40'(stride));
     column = int'(offset % 40'(stride)) / 2;
-    if (column + 16 > width)
+    if (column + 16 > width) begin
       fail($sformatf("write at %h lies outside row %0d of the plane", commit_address, row));
+      return;
+    end
     key   = commit_address[39:5];
     count = write_counts.exists(key) ? write_counts[key] : 0;
     plane_level += 2 * count;
-    if (plane_level >= levels)
+    if (plane_level >= levels) begin
       fail($sformatf("write at %h repeated, row %0d column %0d", commit_address, row, column));
+      return;
+    end
     for (int i = 0; i < 16; i++) begin
-      if (commit_data[16*i +: 16] !== expected_pixel(plane_level, column + i, row))
+      if (commit_data[16*i +: 16] !== expected_pixel(plane_level, column + i, row)) begin
         fail($sformatf("level store level %0d pixel (%0d, %0d) is %h, expected %h",
                        plane_level, column + i, row, commit_data[16*i +: 16],
                        expected_pixel(plane_level, column + i, row)));
+        return;
+      end
     end
     write_counts[key] = count + 1;
   endtask
@@ -651,14 +660,19 @@ module adonara_fed_tb;
         int           count;
         address = base + 40'(row) * 40'(stride) + 40'(32 * beat);
         count   = write_counts.exists(address[39:5]) ? write_counts[address[39:5]] : 0;
-        if (count != expected_count)
+        if (count != expected_count) begin
           fail($sformatf("beat at %h written %0d times, expected %0d", address, count, expected_count));
+          return;
+        end
         if (expected_count > 0) begin
           data = memory.read_storage(address);
-          for (int i = 0; i < 16; i++)
-            if (data[16*i +: 16] !== expected_pixel(last_level, 16 * beat + i, row))
+          for (int i = 0; i < 16; i++) begin
+            if (data[16*i +: 16] !== expected_pixel(last_level, 16 * beat + i, row)) begin
               fail($sformatf("plane at %h holds %h at pixel (%0d, %0d), expected %h", base,
                              data[16*i +: 16], 16 * beat + i, row, expected_pixel(last_level, 16 * beat + i, row)));
+              return;
+            end
+          end
         end
       end
     end
@@ -1245,6 +1259,9 @@ module adonara_fed_tb;
       default:           fail({"unknown test ", test});
     endcase
 
+    // A failure ends the simulation at the end of its time step, so step
+    // past it before the verdict.
+    #1;
     $display("run %s ended at %0.1f us", test, $realtime / 1000.0);
     $display("BENCH PASS");
     $finish;
