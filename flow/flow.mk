@@ -18,7 +18,7 @@ FLOW_ENV        := PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(FLOW_BUILD) FLOW_HOME=$(FL
 # DFFHQx4 has no scan twin.
 FLOW_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: synth floorplan macros pins pdn scan place check-floorplan
+.PHONY: synth floorplan macros pins pdn scan place check-floorplan picture
 
 # ------------------------------------------------------------------------------
 # Stage runner
@@ -94,3 +94,11 @@ place: scan
 check-floorplan: place
 	$(FLOW_ENV) openroad -python -exit flow/check_floorplan.py \
 	    $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/7_place.odb
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+picture: place
+	PICTURE_ODB=$(FLOW_BUILD)/7_place.odb PICTURE_PNG=$(FLOW_BUILD)/7_place_view.png \
+	    QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
