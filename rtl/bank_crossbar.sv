@@ -151,9 +151,9 @@ module bank_crossbar (
   // Conflict flag
   // ----------------------------------------------------------------------------
 
-  logic conflict_now;
+  logic conflict_seen;
 
-  assign conflict_now = (tile_conflict[0] != 3'b0)
+  assign conflict_seen = (tile_conflict[0] != 3'b0)
                       | (tile_conflict[1] != 3'b0)
                       | (tile_conflict[2] != 3'b0)
                       | (tile_conflict[3] != 3'b0)
@@ -163,12 +163,12 @@ module bank_crossbar (
     if (!rst_n)
       conflict <= 1'b0;
     else
-      conflict <= conflict_now;
+      conflict <= conflict_seen;
   end
 
   always_ff @(posedge clk) begin
     if (rst_n)
-      one_request_per_bank: assert (!conflict_now);
+      one_request_per_bank: assert (!conflict_seen);
   end
 
 endmodule

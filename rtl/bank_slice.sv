@@ -23,6 +23,7 @@ module bank_slice #(
   logic [63:0]           sram_write_data;
   logic [63:0]           sram_read_data;
   logic                  read_pending;
+  logic [REQUESTERS-1:0] request_seen;
 
   // Fixed priority, requester 0 first
   always_comb begin
@@ -33,7 +34,12 @@ module bank_slice #(
     end
   end
 
-  assign conflict = (request & (request - 1'b1)) != '0;
+  // Compared a cycle late to keep the flag off the request path
+  always_ff @(posedge clk) begin
+    request_seen <= request;
+  end
+
+  assign conflict = (request_seen & (request_seen - 1'b1)) != '0;
 
   // Address and data mux
   always_comb begin

@@ -21,13 +21,13 @@ module conductance_engine (
   // Every strip of eight columns takes 67 row steps of two cycles. Row 0 is
   // read four times, so the top rows are smoothed as if the tile went on with
   // copies of row 0 and never see the previous strip. The word of row r is
-  // written 16 row steps after step r of its strip.
+  // written 18 row steps after step r of its strip.
   localparam int STRIP_STEPS = 67;
-  localparam int WRITE_DELAY = 16;
+  localparam int WRITE_DELAY = 18;
 
-  // Binomial taps 1 4 6 4 1 and a rounding row, in carry-save form and added once
-  function automatic logic [23:0] binomial(logic [23:0] a, logic [23:0] b, logic [23:0] c,
-                                           logic [23:0] d, logic [23:0] e, logic [23:0] round);
+  // Binomial taps 1 4 6 4 1 and a rounding row, reduced to two rows
+  function automatic logic [1:0][23:0] binomial(logic [23:0] a, logic [23:0] b, logic [23:0] c,
+                                                logic [23:0] d, logic [23:0] e, logic [23:0] round);
     logic [1:0][23:0] first;
     logic [1:0][23:0] second;
     logic [1:0][23:0] third;
@@ -39,7 +39,7 @@ module conductance_engine (
     third  = compress(first[0], first[1], second[0]);
     fourth = compress(third[0], third[1], second[1]);
     fifth  = compress(fourth[0], fourth[1], round);
-    return fifth[0] + fifth[1];
+    return fifth;
   endfunction
 
   function automatic logic [1:0][23:0] compress(logic [23:0] a, logic [23:0] b, logic [23:0] c);
@@ -181,9 +181,9 @@ module conductance_engine (
   // cycle and window columns 5 to 9 (strip columns 4 to 8) in the next. Both
   // halves share one history that shifts every cycle, so the entries of one
   // half are every second one.
-  logic [15:0] horizontal_tap [5][5];
-  logic [19:0] horizontal_sum [5];
-  logic [19:0] horizontal_history [5][9];
+  logic [15:0]      horizontal_tap [5][5];
+  logic [1:0][23:0] horizontal_rows [5];
+  logic [19:0]      horizontal_history [5][9];
 
   for (genvar u = 0; u < 5; u++) begin : horizontal
     for (genvar j = 0; j < 5; j++) begin : tap
@@ -200,11 +200,11 @@ module conductance_engine (
       assign horizontal_tap[u][j] = tap_phase ? row_pixel[u+j+1] : row_pixel[u+j+6];
     end
 
-    assign horizontal_sum[u] = 20'(binomial(24'(horizontal_tap[u][0]), 24'(horizontal_tap[u][1]), 24'(horizontal_tap[u][2]),
-                                            24'(horizontal_tap[u][3]), 24'(horizontal_tap[u][4]), 24'd0));
+    assign horizontal_rows[u] = binomial(24'(horizontal_tap[u][0]), 24'(horizontal_tap[u][1]), 24'(horizontal_tap[u][2]),
+                                         24'(horizontal_tap[u][3]), 24'(horizontal_tap[u][4]), 24'd0);
 
     always_ff @(posedge clk) begin
-      horizontal_history[u][0] <= horizontal_sum[u];
+      horizontal_history[u][0] <= 20'(horizontal_rows[u][0] + horizontal_rows[u][1]);
       for (int k = 1; k < 9; k++)
         horizontal_history[u][k] <= horizontal_history[u][k-1];
     end
@@ -214,21 +214,22 @@ module conductance_engine (
   // Vertical smoothing
   // ==========================================================================
 
-  // The smoothed columns share one history as well. In a cycle of phase 0,
-  // entry 2i holds the right half and entry 2i + 1 the left half of the row
-  // i steps back. In a cycle of phase 1 both are one entry further on.
-  logic [15:0] smoothed [5];
-  logic [15:0] smoothed_history [5][7];
+  // The sum is reduced to two rows in one cycle and added in the next. The
+  // smoothed columns share one history as well. In a cycle of phase 1, entry
+  // 2i holds the right half and entry 2i + 1 the left half of the row i steps
+  // back. In a cycle of phase 0 both are one entry further on.
+  logic [1:0][23:0] vertical_rows [5];
+  logic [15:0]      smoothed_history [5][7];
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int u = 0; u < 5; u++)
-      smoothed[u] = 16'(binomial(24'(horizontal_history[u][0]), 24'(horizontal_history[u][2]), 24'(horizontal_history[u][4]),
-                                 24'(horizontal_history[u][6]), 24'(horizontal_history[u][8]), 24'd128) >> 8);
+      vertical_rows[u] <= binomial(24'(horizontal_history[u][0]), 24'(horizontal_history[u][2]), 24'(horizontal_history[u][4]),
+                                   24'(horizontal_history[u][6]), 24'(horizontal_history[u][8]), 24'd128);
   end
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < 5; u++) begin
-      smoothed_history[u][0] <= smoothed[u];
+      smoothed_history[u][0] <= 16'((vertical_rows[u][0] + vertical_rows[u][1]) >> 8);
       for (int k = 1; k < 7; k++)
         smoothed_history[u][k] <= smoothed_history[u][k-1];
     end
@@ -262,7 +263,7 @@ module conductance_engine (
           if (!rst_n)
             select_phase <= 1'b0;
           else
-            select_phase <= start ? 1'b1 : !phase;
+            select_phase <= phase;
         end
 
         if (LEFT < 5 && RIGHT >= 0) begin : inner

@@ -20,12 +20,16 @@ module conductance_lane (
   logic [15:0]        inv_k2_held;
   logic [15:0]        window [3][3];
 
-  logic signed [16:0] dx_top;
+  logic [1:0][23:0]   dx_first;
+  logic [1:0][23:0]   dx_second;
+  logic [1:0][23:0]   dx_third;
+  logic [1:0][23:0]   dy_first;
+  logic [1:0][23:0]   dy_second;
+  logic [1:0][23:0]   dy_third;
+  logic signed [17:0] dx_outer;
   logic signed [16:0] dx_middle;
-  logic signed [16:0] dx_bottom;
-  logic signed [16:0] dy_left;
+  logic signed [17:0] dy_outer;
   logic signed [16:0] dy_middle;
-  logic signed [16:0] dy_right;
 
   logic [20:0]        gx;
   logic [20:0]        gy;
@@ -55,7 +59,9 @@ module conductance_lane (
 
   logic [31:0]        y;
 
+  logic [3:0]         leading_zeros_next;
   logic [3:0]         leading_zeros;
+  logic [31:0]        y_held;
   logic [31:0]        normalized;
   logic [4:0]         index;
   logic [7:0]         weight;
@@ -74,6 +80,8 @@ module conductance_lane (
   logic [1:0][23:0]   interpolation_third;
   logic [1:0][23:0]   interpolation_fourth;
   logic [1:0][23:0]   interpolation_fifth;
+  logic [1:0][23:0]   interpolation_rows;
+  logic [4:0]         shift_interpolation;
 
   logic [15:0]        reciprocal;
   logic [4:0]         shift_reciprocal;
@@ -98,25 +106,14 @@ module conductance_lane (
     compress48[1] = ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
-  // 3 (top + bottom) + 10 middle
-  function automatic logic [23:0] scharr(logic signed [16:0] top, logic signed [16:0] bottom, logic signed [16:0] middle);
-    logic [23:0]      rows [6];
+  // 3 outer + 10 middle
+  function automatic logic [23:0] scharr(logic signed [17:0] outer, logic signed [16:0] middle);
     logic [1:0][23:0] first;
     logic [1:0][23:0] second;
-    logic [1:0][23:0] third;
-    logic [1:0][23:0] fourth;
 
-    rows[0] = 24'(top);
-    rows[1] = 24'(top) << 1;
-    rows[2] = 24'(bottom);
-    rows[3] = 24'(bottom) << 1;
-    rows[4] = 24'(middle) << 1;
-    rows[5] = 24'(middle) << 3;
-    first  = compress24(rows[0], rows[1], rows[2]);
-    second = compress24(rows[3], rows[4], rows[5]);
-    third  = compress24(first[0], first[1], second[0]);
-    fourth = compress24(third[0], third[1], second[1]);
-    return fourth[0] + fourth[1];
+    first  = compress24(24'(outer), 24'(outer) << 1, 24'(middle) << 1);
+    second = compress24(first[0], first[1], 24'(middle) << 3);
+    return second[0] + second[1];
   endfunction
 
   // The contrast is copied into every lane, so that the broadcast net has
@@ -137,20 +134,28 @@ module conductance_lane (
     window[2][2] <= south_east;
   end
 
-  // Differences
+  // Differences. The two outer ones of each direction are taken as one sum,
+  // with the subtracted pixels as inverted rows and a carry in of two.
+  always_comb begin
+    dx_first  = compress24(24'(window[2][0]), 24'(window[2][2]), ~24'(window[0][0]));
+    dx_second = compress24(dx_first[0], dx_first[1], ~24'(window[0][2]));
+    dx_third  = compress24(dx_second[0], dx_second[1], 24'd2);
+    dy_first  = compress24(24'(window[0][2]), 24'(window[2][2]), ~24'(window[0][0]));
+    dy_second = compress24(dy_first[0], dy_first[1], ~24'(window[2][0]));
+    dy_third  = compress24(dy_second[0], dy_second[1], 24'd2);
+  end
+
   always_ff @(posedge clk) begin
-    dx_top    <= $signed({1'b0, window[2][0]}) - $signed({1'b0, window[0][0]});
+    dx_outer  <= 18'(dx_third[0] + dx_third[1]);
     dx_middle <= $signed({1'b0, window[2][1]}) - $signed({1'b0, window[0][1]});
-    dx_bottom <= $signed({1'b0, window[2][2]}) - $signed({1'b0, window[0][2]});
-    dy_left   <= $signed({1'b0, window[0][2]}) - $signed({1'b0, window[0][0]});
+    dy_outer  <= 18'(dy_third[0] + dy_third[1]);
     dy_middle <= $signed({1'b0, window[1][2]}) - $signed({1'b0, window[1][0]});
-    dy_right  <= $signed({1'b0, window[2][2]}) - $signed({1'b0, window[2][0]});
   end
 
   // Scharr sums
   always_ff @(posedge clk) begin
-    gx <= 21'(scharr(dx_top, dx_bottom, dx_middle));
-    gy <= 21'(scharr(dy_left, dy_right, dy_middle));
+    gx <= 21'(scharr(dx_outer, dx_middle));
+    gy <= 21'(scharr(dy_outer, dy_middle));
   end
 
   // Magnitudes. For a negative sum, -G >> 5 is ~G >> 5 plus one when the
@@ -232,16 +237,23 @@ module conductance_lane (
 
   // Leading one, always in bits 31 to 16
   always_comb begin
-    leading_zeros = 4'd15;
+    leading_zeros_next = 4'd15;
     for (int bit_index = 16; bit_index < 32; bit_index++)
       if (y[bit_index])
-        leading_zeros = 4'(31 - bit_index);
-    normalized = y << leading_zeros;
+        leading_zeros_next = 4'(31 - bit_index);
   end
 
   always_ff @(posedge clk) begin
+    leading_zeros <= leading_zeros_next;
+    y_held        <= y;
+  end
+
+  // Normalize
+  assign normalized = y_held << leading_zeros;
+
+  always_ff @(posedge clk) begin
     {index, weight} <= 13'(normalized >> 18);
-    shift  <= 5'd21 - 5'(leading_zeros);
+    shift           <= 5'd21 - 5'(leading_zeros);
   end
 
   // Table
@@ -278,12 +290,19 @@ module conductance_lane (
   end
 
   always_ff @(posedge clk) begin
-    reciprocal       <= 16'((interpolation_fifth[0] + interpolation_fifth[1]) >> 8);
-    shift_reciprocal <= shift_table;
+    interpolation_rows  <= interpolation_fifth;
+    shift_interpolation <= shift_table;
+  end
+
+  always_ff @(posedge clk) begin
+    reciprocal       <= 16'((interpolation_rows[0] + interpolation_rows[1]) >> 8);
+    shift_reciprocal <= shift_interpolation;
   end
 
   // Rounded scale and cap
-  assign quotient = 10'(reciprocal >> shift_reciprocal);
+  always_ff @(posedge clk) begin
+    quotient <= 10'(reciprocal >> shift_reciprocal);
+  end
 
   always_ff @(posedge clk) begin
     if (quotient >= 10'd511)

@@ -147,7 +147,9 @@ module tile_loader (
   assign credit = (left && right) ? ({2'b0, in_flight} + {4'b0, pending_count} < 6'd2)
                 :                   (in_flight < 4'(MAX_OUTSTANDING));
 
-  assign issue = generating && credit && (!axi_rd_arvalid || axi_rd_arready);
+  // A burst is issued only into an empty address register, so arready
+  // clears arvalid and drives nothing else.
+  assign issue = generating && credit && !axi_rd_arvalid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -84,10 +84,23 @@ module tile_writer (
     if (start) begin
       base_column <= base + {28'h0, tx, 6'b0} + {29'h0, tx, 5'b0};
       first_row   <= {1'b0, ty, 5'b0} + {2'b0, ty, 4'b0};
-      core_level  <= level;
-      core_tile   <= ({5'b0, ty} * {4'b0, tiles_x}) + {4'b0, tx};
     end
   end
+
+  // A core starts only after the previous core_done, so these registers
+  // drive the detector's side ports directly and stay off the ready path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_level <= '0;
+      core_tile  <= '0;
+    end else if (start) begin
+      core_level <= level;
+      core_tile  <= ({5'b0, ty} * {4'b0, tiles_x}) + {4'b0, tx};
+    end
+  end
+
+  assign det_level = core_level;
+  assign det_tile  = core_tile;
 
   row_multiplier row_product (
     .clk     (clk),
@@ -117,7 +130,10 @@ module tile_writer (
   // A row is three beats, split in two where it crosses 4 KiB
   assign room  = 8'd128 - {1'b0, row_address[11:5]};
   assign split = !second_part && (room < 8'd3);
-  assign issue = addressing && (!axi_wr_awvalid || axi_wr_awready);
+
+  // A burst is issued only into an empty address register, so awready
+  // clears awvalid and drives nothing else.
+  assign issue = addressing && !axi_wr_awvalid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -201,7 +217,12 @@ module tile_writer (
   logic        read_core_last;
   logic [5:0]  tile_row;
   logic [2:0]  read_tags;
-  logic [1:0]  fifo_count;
+  logic [1:0]  write_pointer;
+  logic [1:0]  w_pointer;
+  logic [1:0]  det_pointer;
+  logic [1:0]  w_queued;
+  logic [1:0]  det_queued;
+  logic [1:0]  queued;
   logic        read_issue;
   logic        request_valid;
   logic        request_last;
@@ -218,8 +239,12 @@ module tile_writer (
   assign read_last      = (read_beat == 2'd2) || ((read_room < 8'd3) && ({6'b0, read_beat} == read_room - 8'd1));
   assign read_core_last = (read_row == 6'd47) && (read_beat == 2'd2);
 
-  // Reads in flight and queued beats never exceed the queue depth
-  assign read_tags  = {2'b0, request_valid} + {2'b0, pipe1_valid} + {2'b0, pipe2_valid} + {1'b0, fifo_count};
+  // A queue entry stays taken until both outputs have read it. Reads in
+  // flight and taken entries never exceed the queue depth.
+  assign w_queued   = write_pointer - w_pointer;
+  assign det_queued = write_pointer - det_pointer;
+  assign queued     = (w_queued > det_queued) ? w_queued : det_queued;
+  assign read_tags  = {2'b0, request_valid} + {2'b0, pipe1_valid} + {2'b0, pipe2_valid} + {1'b0, queued};
   assign read_issue = reading && (read_tags < 3'(FIFO_DEPTH));
 
   always_ff @(posedge clk) begin
@@ -281,9 +306,6 @@ module tile_writer (
   logic [255:0] fifo_data [FIFO_DEPTH];
   logic         fifo_last [FIFO_DEPTH];
   logic         fifo_core_last [FIFO_DEPTH];
-  logic         write_pointer;
-  logic         read_pointer;
-  logic         pop;
 
   clock_gate datapath_gate (
     .clk         (clk),
@@ -295,93 +317,87 @@ module tile_writer (
   // Bank 2 holds the leftmost pixels of a beat
   always_ff @(posedge gated_clk) begin
     if (pipe2_valid) begin
-      fifo_data[write_pointer]      <= {rd_data[127:0], rd_data[255:128]};
-      fifo_last[write_pointer]      <= pipe2_last;
-      fifo_core_last[write_pointer] <= pipe2_core_last;
+      fifo_data[write_pointer[0]]      <= {rd_data[127:0], rd_data[255:128]};
+      fifo_last[write_pointer[0]]      <= pipe2_last;
+      fifo_core_last[write_pointer[0]] <= pipe2_core_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       write_pointer <= '0;
-      read_pointer  <= '0;
-      fifo_count    <= '0;
-    end else begin
-      if (pipe2_valid)
-        write_pointer <= !write_pointer;
-      if (pop)
-        read_pointer <= !read_pointer;
-      fifo_count <= fifo_count + {1'b0, pipe2_valid} - {1'b0, pop};
-    end
+    else if (pipe2_valid)
+      write_pointer <= write_pointer + 1'b1;
   end
 
   // ----------------------------------------------------------------------------
-  // AXI write data and detector beats
+  // AXI write data
   // ----------------------------------------------------------------------------
 
-  // The head beat leaves once on W and as two halves on the detector stream
-  logic         head_valid;
-  logic         head_w_sent;
-  logic [1:0]   head_halves_sent;
-  logic         take_w;
-  logic         take_det;
-  logic         w_core_last;
-  logic         w_finished;
-  logic         det_finished;
+  // Each output has its own queue pointer. A ready input only enables its
+  // own output registers, and what they load is decided a cycle ahead.
+  logic w_available;
+  logic w_load;
+  logic w_core_last;
+  logic w_finished;
 
-  assign head_valid = fifo_count != 2'd0;
-  assign take_w     = head_valid && !head_w_sent && (!axi_wr_wvalid || axi_wr_wready);
-  assign take_det   = head_valid && (head_halves_sent != 2'd2) && (!det_valid || det_ready);
-  assign pop        = head_valid
-                   && (head_w_sent || take_w)
-                   && ((head_halves_sent == 2'd2) || (take_det && head_halves_sent == 2'd1));
+  assign w_available = w_pointer != write_pointer;
+  assign w_load      = !axi_wr_wvalid || axi_wr_wready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_w_sent      <= 1'b0;
-      head_halves_sent <= '0;
-      axi_wr_wvalid    <= 1'b0;
-      axi_wr_wlast     <= 1'b0;
-      w_core_last      <= 1'b0;
-      det_valid        <= 1'b0;
-      det_last         <= 1'b0;
-      det_level        <= '0;
-      det_tile         <= '0;
-    end else begin
-      if (pop) begin
-        head_w_sent      <= 1'b0;
-        head_halves_sent <= '0;
-      end else begin
-        if (take_w)
-          head_w_sent <= 1'b1;
-        if (take_det)
-          head_halves_sent <= head_halves_sent + 1'b1;
-      end
-
-      if (take_w) begin
-        axi_wr_wvalid <= 1'b1;
-        axi_wr_wlast  <= fifo_last[read_pointer];
-        w_core_last   <= fifo_core_last[read_pointer];
-      end else if (axi_wr_wready) begin
-        axi_wr_wvalid <= 1'b0;
-      end
-
-      if (take_det) begin
-        det_valid <= 1'b1;
-        det_last  <= fifo_core_last[read_pointer] && (head_halves_sent == 2'd1);
-        det_level <= core_level;
-        det_tile  <= core_tile;
-      end else if (det_ready) begin
-        det_valid <= 1'b0;
+      axi_wr_wvalid <= 1'b0;
+      axi_wr_wlast  <= 1'b0;
+      w_core_last   <= 1'b0;
+      w_pointer     <= '0;
+    end else if (w_load) begin
+      axi_wr_wvalid <= w_available;
+      if (w_available) begin
+        axi_wr_wlast <= fifo_last[w_pointer[0]];
+        w_core_last  <= fifo_core_last[w_pointer[0]];
+        w_pointer    <= w_pointer + 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take_w)
-      axi_wr_wdata <= fifo_data[read_pointer];
-    if (take_det)
-      det_data <= head_halves_sent[0] ? fifo_data[read_pointer][255:128] : fifo_data[read_pointer][127:0];
+    if (w_load)
+      axi_wr_wdata <= fifo_data[w_pointer[0]];
+  end
+
+  // ----------------------------------------------------------------------------
+  // Detector beats
+  // ----------------------------------------------------------------------------
+
+  // A queue entry leaves as two detector beats, lower half first
+  logic det_available;
+  logic det_load;
+  logic det_upper;
+  logic det_finished;
+
+  assign det_available = det_pointer != write_pointer;
+  assign det_load      = !det_valid || det_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      det_valid   <= 1'b0;
+      det_last    <= 1'b0;
+      det_upper   <= 1'b0;
+      det_pointer <= '0;
+    end else if (det_load) begin
+      det_valid <= det_available;
+      if (det_available) begin
+        det_last  <= det_upper && fifo_core_last[det_pointer[0]];
+        det_upper <= !det_upper;
+        if (det_upper)
+          det_pointer <= det_pointer + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (det_load)
+      det_data <= det_upper ? fifo_data[det_pointer[0]][255:128] : fifo_data[det_pointer[0]][127:0];
   end
 
   // ----------------------------------------------------------------------------
@@ -401,9 +417,9 @@ module tile_writer (
         w_finished   <= 1'b0;
         det_finished <= 1'b0;
       end else if (active) begin
-        if (axi_wr_wvalid && axi_wr_wready && w_core_last)
+        if (w_load && axi_wr_wvalid && w_core_last)
           w_finished <= 1'b1;
-        if (det_valid && det_ready && det_last)
+        if (det_load && det_valid && det_last)
           det_finished <= 1'b1;
         if (w_finished && det_finished && !addressing) begin
           active    <= 1'b0;

@@ -40,6 +40,8 @@ module update_lane #(
   logic [1:0][45:0]    flux_first;
   logic [1:0][45:0]    flux_second;
   logic [1:0][45:0]    flux_third;
+  logic [1:0][27:0]    flux_rows;
+  logic [15:0]         level_rows;
   logic [27:0]         flux_sum;
   logic [15:0]         level_sum;
 
@@ -47,10 +49,10 @@ module update_lane #(
   logic [45:0]         step_first [12];
   logic [45:0]         step_second [8];
   logic [45:0]         step_third [6];
-  logic [45:0]         step_rows [4];
-
-  logic [1:0][45:0]    step_fourth;
+  logic [45:0]         step_fourth [4];
   logic [1:0][45:0]    step_fifth;
+  logic [1:0][45:0]    step_sixth;
+  logic [1:0][45:0]    step_rows;
   logic [23:0]         level_new;
 
   // Carry-save adder rows. Products and sums are reduced to two rows and
@@ -120,8 +122,14 @@ module update_lane #(
   end
 
   always_ff @(posedge clk) begin
-    flux_sum  <= 28'(flux_third[0] + flux_third[1]);
-    level_sum <= level_flux;
+    flux_rows[0] <= 28'(flux_third[0]);
+    flux_rows[1] <= 28'(flux_third[1]);
+    level_rows   <= level_flux;
+  end
+
+  always_ff @(posedge clk) begin
+    flux_sum  <= flux_rows[0] + flux_rows[1];
+    level_sum <= level_rows;
   end
 
   // Step product rows, with the level and the rounding constant as two more
@@ -139,19 +147,18 @@ module update_lane #(
       {step_third[2*g+1], step_third[2*g]} = compress(step_second[3*g], step_second[3*g+1], step_second[3*g+2]);
     step_third[4] = step_second[6];
     step_third[5] = step_second[7];
+    for (int g = 0; g < 2; g++)
+      {step_fourth[2*g+1], step_fourth[2*g]} = compress(step_third[3*g], step_third[3*g+1], step_third[3*g+2]);
+    step_fifth = compress(step_fourth[0], step_fourth[1], step_fourth[2]);
+    step_sixth = compress(step_fifth[0], step_fifth[1], step_fourth[3]);
   end
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 2; g++)
-      {step_rows[2*g+1], step_rows[2*g]} <= compress(step_third[3*g], step_third[3*g+1], step_third[3*g+2]);
+    step_rows <= step_sixth;
   end
 
   // L + delta is one sum
-  always_comb begin
-    step_fourth = compress(step_rows[0], step_rows[1], step_rows[2]);
-    step_fifth  = compress(step_fourth[0], step_fourth[1], step_rows[3]);
-    level_new   = 24'((step_fifth[0] + step_fifth[1]) >> 22);
-  end
+  assign level_new = 24'((step_rows[0] + step_rows[1]) >> 22);
 
   // Clamp to the pixel range
   always_ff @(posedge clk) begin

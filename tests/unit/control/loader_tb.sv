@@ -185,6 +185,19 @@ module loader_tb;
     end
   end
 
+  // Address held while stalled
+  logic        ar_held = 1'b0;
+  logic [47:0] held_ar;
+
+  always @(posedge clk) begin
+    if (rst_n && ar_held && (!arvalid || {araddr, arlen} !== held_ar)) begin
+      $display("ERROR: AR changed while stalled");
+      errors++;
+    end
+    ar_held <= rst_n && arvalid && !arready;
+    held_ar <= {araddr, arlen};
+  end
+
   // ----------------------------------------------------------------------------
   // Tile buffer model
   // ----------------------------------------------------------------------------

@@ -379,8 +379,8 @@ module top_tb;
 
   initial begin
     #2000000;
-    $display("writer: active %b addressing %b reading %b fifo %0d w_finished %b det_finished %b det beats %0d, aw queue %0d",
-             dut.writer.active, dut.writer.addressing, dut.writer.reading, dut.writer.fifo_count,
+    $display("writer: active %b addressing %b reading %b queued %0d w_finished %b det_finished %b det beats %0d, aw queue %0d",
+             dut.writer.active, dut.writer.addressing, dut.writer.reading, dut.writer.queued,
              dut.writer.w_finished, dut.writer.det_finished, det_beat, write_address.size());
     $display("FAIL top_tb: timeout");
     $finish;

@@ -247,6 +247,29 @@ module writer_tb;
     end
   end
 
+  // Payload held while stalled
+  logic         aw_held = 1'b0;
+  logic [47:0]  held_aw;
+  logic         w_held = 1'b0;
+  logic [256:0] held_w;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (aw_held && (!awvalid || {awaddr, awlen} !== held_aw)) begin
+        $display("ERROR: AW changed while stalled");
+        errors++;
+      end
+      if (w_held && (!wvalid || {wlast, wdata} !== held_w)) begin
+        $display("ERROR: W beat changed while stalled");
+        errors++;
+      end
+    end
+    aw_held <= rst_n && awvalid && !awready;
+    held_aw <= {awaddr, awlen};
+    w_held  <= rst_n && wvalid && !wready;
+    held_w  <= {wlast, wdata};
+  end
+
   // ----------------------------------------------------------------------------
   // Detector model
   // ----------------------------------------------------------------------------
