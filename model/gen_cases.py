@@ -87,6 +87,27 @@ def extreme_image(height, width):
     return image.astype(np.uint16)
 
 
+def gradient_image(height, width):
+    rows, cols = np.mgrid[0:height, 0:width].astype(np.float64)
+    image = np.zeros((height, width))
+
+    # Parabolic trough and dome
+    top = slice(0, 16)
+    image[top] = (20000 + 19 * (cols[top] - 23.5) ** 2
+                  - 6 * (rows[top] - 7.5) ** 2 + 150 * rows[top])
+
+    # Exact ramp. With INV_K2 20534 its contrast product is 2 below a
+    # multiple of 2^19, so g depends on the product's lowest bits.
+    middle = slice(16, 32)
+    image[middle] = 4000 + 546 * cols[middle] + 19 * rows[middle]
+
+    # Fan of slopes
+    bottom = slice(32, 48)
+    image[bottom] = 33000 + 38 * (rows[bottom] - 32) * (cols[bottom] - 23.5)
+
+    return to_pixels(image)
+
+
 # ----------------------------------------------------------------------------
 # Case table
 # ----------------------------------------------------------------------------
@@ -109,6 +130,9 @@ def case_table():
         ("extreme", 2, 1,
          [(0xFFFF, [STEP_MAX, 0xFFFE, STEP_MAX, 0xF000, STEP_MAX])],
          extreme_image(48, 96)),
+        ("gradient", 1, 1,
+         [(20534, [8192, 16384])],
+         gradient_image(48, 48)),
     ]
 
 

@@ -43,7 +43,9 @@ module adonara_fed_tb;
   localparam int          MAX_PIXELS     = 6 * CORE_SIZE * CORE_SIZE;
   localparam int          MAX_PASS       = 4200;
   localparam int          ACCESS_TIMEOUT = 400;
+  localparam int          LONG_STALL     = 5000;
   localparam real         REG_PERIOD_NS  = 10.0;
+  localparam real         TEST_PERIOD_NS = 10.0;
   localparam real         WATCHDOG_NS    = 400000.0;
 
   // ----------------------------------------------------------------------------
@@ -55,13 +57,17 @@ module adonara_fed_tb;
   logic reg_clk    = 1'b0;
   logic core_rst_n = 1'b0;
   logic reg_rst_n  = 1'b0;
+  logic test_mode  = 1'b0;
 
+  // Both clocks run at 10 ns in the test modes
   initial begin
-    real high_ns;
     void'($value$plusargs("period_ns=%f", period_ns));
-    high_ns = $floor(period_ns * 500.0) / 1000.0;
     forever begin
-      #(period_ns - high_ns) core_clk = 1'b1;
+      real cycle_ns;
+      real high_ns;
+      cycle_ns = test_mode ? TEST_PERIOD_NS : period_ns;
+      high_ns  = $floor(cycle_ns * 500.0) / 1000.0;
+      #(cycle_ns - high_ns) core_clk = 1'b1;
       #(high_ns) core_clk = 1'b0;
     end
   end
@@ -134,7 +140,7 @@ module adonara_fed_tb;
     .core_rst_n     (core_rst_n),
     .reg_clk        (reg_clk),
     .reg_rst_n      (reg_rst_n),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_en        (1'b0),
     .scan_in        (16'h0000),
     .scan_out       (scan_out),
@@ -197,6 +203,8 @@ module adonara_fed_tb;
   int unsigned  read_error_period  = 0;
   int unsigned  write_error_period = 0;
   int unsigned  detector_stall     = 0;
+  logic         single_burst       = 1'b0;
+  logic         detector_blocked   = 1'b0;
 
   logic         core_quiet;
   logic         core_armed;
@@ -212,17 +220,19 @@ module adonara_fed_tb;
   int unsigned  detector_beat;
 
   reset_window core_window (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .quiet (core_quiet),
-    .armed (core_armed)
+    .clk    (core_clk),
+    .rst_n  (core_rst_n),
+    .direct (test_mode),
+    .quiet  (core_quiet),
+    .armed  (core_armed)
   );
 
   reset_window register_window (
-    .clk   (reg_clk),
-    .rst_n (reg_rst_n),
-    .quiet (register_quiet),
-    .armed (register_armed)
+    .clk    (reg_clk),
+    .rst_n  (reg_rst_n),
+    .direct (test_mode),
+    .quiet  (register_quiet),
+    .armed  (register_armed)
   );
 
   axi_memory memory (
@@ -236,6 +246,7 @@ module adonara_fed_tb;
     .latency_max        (latency_max),
     .read_error_period  (read_error_period),
     .write_error_period (write_error_period),
+    .single_burst       (single_burst),
     .arvalid            (axi_rd_arvalid),
     .arready            (axi_rd_arready),
     .araddr             (axi_rd_araddr),
@@ -285,6 +296,7 @@ module adonara_fed_tb;
     .armed         (core_armed),
     .seed          (seed),
     .stall_percent (detector_stall),
+    .blocked       (detector_blocked),
     .det_valid     (det_valid),
     .det_ready     (det_ready),
     .det_data      (det_data),
@@ -761,6 +773,27 @@ module adonara_fed_tb;
     end while (!(axi_wr_wvalid && axi_wr_wready && !axi_wr_wlast));
   endtask
 
+  task automatic wait_read_error();
+    longint unsigned limit;
+    limit = core_cycle + 100000;
+    do begin
+      @(negedge core_clk);
+      if (core_cycle > limit)
+        fail("no read error response to reset after");
+    end while (!(axi_rd_rvalid && axi_rd_rready && axi_rd_rresp != 2'b00));
+  endtask
+
+  task automatic wait_register_ack();
+    int cycles;
+    cycles = 0;
+    do begin
+      @(negedge reg_clk);
+      cycles++;
+      if (cycles > ACCESS_TIMEOUT)
+        fail("no reg_ack to reset in");
+    end while (!reg_ack);
+  endtask
+
   task automatic wait_detector_beat(input int beat);
     longint unsigned limit;
     limit = core_cycle + 100000;
@@ -850,12 +883,30 @@ module adonara_fed_tb;
     expect_irq(1'b0);
   endtask
 
+  // The second seed serves one burst at a time across both channels, as a
+  // single-ported store may. A loader that held read data back until the
+  // writer had drained would deadlock against it.
   task automatic test_backpressure();
     memory_stall   = 30;
     latency_min    = 1;
     latency_max    = 40;
     detector_stall = 30;
-    test_case("small", 1'b0);
+    single_burst   = seed == 2;
+    load_case("small");
+    default_layout();
+    prepare_run();
+    program_run(DONE | AXI_ERR | REJECT);
+    start_run();
+
+    // Held longer than a pass, so the next pass ends while this core is sent
+    wait_detector_beat(100);
+    detector_blocked = 1'b1;
+    repeat (LONG_STALL) @(posedge core_clk);
+    detector_blocked = 1'b0;
+
+    wait_for_done(DONE);
+    check_results();
+    expect_register(STATUS, DONE);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1092,7 +1143,27 @@ module adonara_fed_tb;
     if (value !== 32'h0000_0202 && value !== '0)
       fail($sformatf("read across a core reset returned %h", value));
 
-    test_case("small", 1'b0);
+    // Error response just before a core reset
+    read_error_period = 3;
+    load_case("small");
+    default_layout();
+    prepare_run();
+    program_run(DONE);
+    start_run();
+    wait_read_error();
+    repeat (2) @(negedge core_clk);
+    pulse_core_reset();
+    read_error_period = 0;
+    expect_register(STATUS, '0);
+    checking = 1'b0;
+
+    // Clean run without clearing STATUS first
+    prepare_run();
+    program_run(DONE | AXI_ERR | REJECT);
+    register_write(CTRL, 32'h1);
+    wait_for_done(DONE);
+    check_results();
+    expect_register(STATUS, DONE);
   endtask
 
   task automatic test_reset_reg();
@@ -1153,6 +1224,57 @@ module adonara_fed_tb;
       fail("read completed across a register port reset");
   endtask
 
+  // In the test modes both pins act on the first edge. A detector beat is
+  // held back and a register read is acknowledged when they fall.
+  task automatic test_mode_reset();
+    logic [31:0] ignored;
+    logic        completed;
+    prepare_run();
+    program_run(DONE);
+    start_run();
+    wait_detector_beat(0);
+    detector_blocked = 1'b1;
+    test_mode        = 1'b1;
+    fork
+      register_access(1'b0, STATUS, '0, ignored, completed);
+      begin
+        wait_register_ack();
+        if (!det_valid)
+          fail("no detector beat offered at the test-mode reset");
+        core_rst_n = 1'b0;
+        reg_rst_n  = 1'b0;
+        fork
+          begin
+            @(posedge core_clk);
+            @(negedge core_clk);
+            if ({det_valid, axi_rd_arvalid, axi_rd_rready, axi_wr_awvalid, axi_wr_wvalid, axi_wr_bready} !== '0)
+              fail("core outputs not quiet one edge into a test-mode reset");
+          end
+          begin
+            @(posedge reg_clk);
+            @(negedge reg_clk);
+            if (reg_ack !== 1'b0)
+              fail("reg_ack not 0 one edge into a test-mode reset");
+          end
+        join
+        repeat (16) @(negedge core_clk);
+        core_rst_n = 1'b1;
+        reg_rst_n  = 1'b1;
+      end
+    join
+    detector_blocked = 1'b0;
+    fork
+      wait_core_reset_end();
+      wait_register_reset_end();
+    join
+
+    // Back to the functional mode through a normal reset
+    test_mode = 1'b0;
+    pulse_both_resets();
+    expect_register(STATUS, '0);
+    checking = 1'b0;
+  endtask
+
   task automatic test_reset_both();
     load_case("small");
     default_layout();
@@ -1166,6 +1288,7 @@ module adonara_fed_tb;
     expect_register(LEVELS, '0);
     expect_register(STATUS, '0);
     checking = 1'b0;
+    test_mode_reset();
     test_case("small", 1'b0);
   endtask
 
@@ -1255,7 +1378,10 @@ module adonara_fed_tb;
       "reset_reg":       test_reset_reg();
       "reset_both":      test_reset_both();
       "reset_handshake": test_reset_handshake();
-      "extreme":         test_case("extreme", 1'b0);
+      "extreme": begin
+        test_case("extreme", 1'b0);
+        test_case("gradient", 1'b0);
+      end
       default:           fail({"unknown test ", test});
     endcase
 

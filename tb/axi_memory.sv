@@ -17,6 +17,7 @@ module axi_memory (
   input  int unsigned  latency_max,
   input  int unsigned  read_error_period,
   input  int unsigned  write_error_period,
+  input  logic         single_burst,
 
   input  logic         arvalid,
   output logic         arready,
@@ -91,6 +92,7 @@ module axi_memory (
   int unsigned  write_beat   = 0;
   int unsigned  read_count   = 0;
   int unsigned  write_count  = 0;
+  logic         read_granted = 1'b0;
 
   // Held request payloads
   logic         ar_stalled = 1'b0;
@@ -177,6 +179,42 @@ module axi_memory (
       fail($sformatf("%s burst at %h, %0d beats, crosses 4 KiB", channel, address, length + 1));
   endtask
 
+  // Channel grants
+  task automatic grant_all();
+    arready <= !stall();
+    awready <= !stall();
+    wready  <= !stall();
+  endtask
+
+  // A single-ported store serves one burst at a time. A read burst lasts
+  // from AR to its last R beat, a write burst from its AW or first W beat
+  // to its B response. When idle with both sides waiting, the side that
+  // was not served last goes first.
+  task automatic grant_single_burst();
+    logic read_open;
+    logic write_open;
+    logic address_taken;
+    logic data_taken;
+    logic pick_read;
+    read_open     = read_bursts.size() > 0;
+    address_taken = write_addresses.size() > 0 || response_bursts.size() > 0;
+    data_taken    = write_burst_beats.size() > 0 || response_bursts.size() > 0;
+    write_open    = address_taken || data_taken || write_beat != 0;
+
+    if (!read_open && !write_open) begin
+      pick_read = arvalid && (!(awvalid || wvalid) || !read_granted);
+      if (arvalid || awvalid || wvalid)
+        read_granted = pick_read;
+      arready <= pick_read && !stall();
+      awready <= !pick_read && !stall();
+      wready  <= !pick_read && !stall();
+    end else begin
+      arready <= 1'b0;
+      awready <= !read_open && !address_taken && !stall();
+      wready  <= !read_open && !data_taken && !stall();
+    end
+  endtask
+
   // Quiet ports and unknown values
   always @(posedge clk) begin
     if (quiet) begin
@@ -202,6 +240,7 @@ module axi_memory (
       random_state = seed * 32'h9E37_79B9 + 32'h6A09_E667;
       read_beat    = 0;
       write_beat   = 0;
+      read_granted = 1'b0;
       ar_stalled   <= 1'b0;
       aw_stalled   <= 1'b0;
       w_stalled    <= 1'b0;
@@ -236,7 +275,6 @@ module axi_memory (
         if (read_bursts.size() > MAX_READS)
           fail($sformatf("%0d read bursts outstanding", read_bursts.size()));
       end
-      arready <= !stall();
 
       // Read data
       if (rvalid && rready) begin
@@ -267,7 +305,6 @@ module axi_memory (
         check_address("AW", awaddr, awlen, awsize, awburst, awid, awcache, awprot, MAX_WRITE_LENGTH);
         write_addresses.push_back('{address: awaddr, length: awlen, due: '0});
       end
-      awready <= !stall();
       if (wvalid && wready) begin
         if (wstrb !== '1)
           fail($sformatf("WSTRB %h is not all ones", wstrb));
@@ -280,7 +317,6 @@ module axi_memory (
           fail($sformatf("W beat %0d of a burst without WLAST", write_beat));
         end
       end
-      wready <= !stall();
       while (write_addresses.size() > 0 && write_burst_beats.size() > 0) begin
         burst_t      burst;
         int unsigned beats;
@@ -320,6 +356,12 @@ module axi_memory (
       end else begin
         bvalid <= 1'b0;
       end
+
+      // Readies for the next cycle
+      if (single_burst)
+        grant_single_burst();
+      else
+        grant_all();
     end
 
     // Commits seen by the result checker, one beat a cycle

@@ -13,6 +13,7 @@ module detector_sink (
 
   input  int unsigned  seed,
   input  int unsigned  stall_percent,
+  input  logic         blocked,
 
   input  logic         det_valid,
   output logic         det_ready,
@@ -91,7 +92,7 @@ module detector_sink (
           beat_index <= beat_index + 1;
       end
 
-      det_ready <= !stall();
+      det_ready <= !stall() && !blocked;
     end
   end
 

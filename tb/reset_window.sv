@@ -8,6 +8,7 @@
 module reset_window (
   input  logic clk,
   input  logic rst_n,
+  input  logic direct,
   output logic quiet,
   output logic armed
 );
@@ -19,6 +20,8 @@ module reset_window (
 
   // Outputs set on the third edge after the pin falls, through the second edge
   // after it rises, hold reset values by either reading of the reset rule.
+  // In the test modes the pin acts on the first edge, so outputs set on an
+  // edge that saw it low hold reset values.
   always @(posedge clk) begin
     first  <= rst_n;
     second <= first;
@@ -26,7 +29,7 @@ module reset_window (
     if (quiet) seen <= 1'b1;
   end
 
-  assign quiet = !second && !third;
+  assign quiet = direct ? !first : !second && !third;
   assign armed = seen && !quiet;
 
 endmodule
