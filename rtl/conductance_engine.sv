@@ -21,9 +21,9 @@ module conductance_engine (
   // Every strip of eight columns takes 67 row steps of two cycles. Row 0 is
   // read four times, so the top rows are smoothed as if the tile went on with
   // copies of row 0 and never see the previous strip. The word of row r is
-  // written 18 row steps after step r of its strip.
+  // written 19 row steps after step r of its strip.
   localparam int STRIP_STEPS = 67;
-  localparam int WRITE_DELAY = 18;
+  localparam int WRITE_DELAY = 19;
 
   // Binomial taps 1 4 6 4 1 and a rounding row, reduced to two rows
   function automatic logic [1:0][23:0] binomial(logic [23:0] a, logic [23:0] b, logic [23:0] c,
@@ -214,22 +214,33 @@ module conductance_engine (
   // Vertical smoothing
   // ==========================================================================
 
-  // The sum is reduced to two rows in one cycle and added in the next. The
-  // smoothed columns share one history as well. In a cycle of phase 1, entry
-  // 2i holds the right half and entry 2i + 1 the left half of the row i steps
-  // back. In a cycle of phase 0 both are one entry further on.
-  logic [1:0][23:0] vertical_rows [5];
+  // The sum is reduced to two rows and its low 12 bits are added in one
+  // cycle. The high 12 bits and the carry are added in the next. The smoothed
+  // columns share one history as well. In a cycle of phase 1, entry 2i holds
+  // the right half and entry 2i + 1 the left half of the row i steps back. In
+  // a cycle of phase 0 both are one entry further on.
+  logic [1:0][23:0] vertical_sum [5];
+  logic [1:0][11:0] vertical_high [5];
+  logic [4:0]       vertical_low [5];
   logic [15:0]      smoothed_history [5][7];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int u = 0; u < 5; u++)
-      vertical_rows[u] <= binomial(24'(horizontal_history[u][0]), 24'(horizontal_history[u][2]), 24'(horizontal_history[u][4]),
-                                   24'(horizontal_history[u][6]), 24'(horizontal_history[u][8]), 24'd128);
+      vertical_sum[u] = binomial(24'(horizontal_history[u][0]), 24'(horizontal_history[u][2]), 24'(horizontal_history[u][4]),
+                                 24'(horizontal_history[u][6]), 24'(horizontal_history[u][8]), 24'd128);
   end
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < 5; u++) begin
-      smoothed_history[u][0] <= 16'((vertical_rows[u][0] + vertical_rows[u][1]) >> 8);
+      vertical_high[u][0] <= vertical_sum[u][0][23:12];
+      vertical_high[u][1] <= vertical_sum[u][1][23:12];
+      vertical_low[u]     <= 5'((13'(vertical_sum[u][0][11:0]) + 13'(vertical_sum[u][1][11:0])) >> 8);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 5; u++) begin
+      smoothed_history[u][0] <= {vertical_high[u][0] + vertical_high[u][1] + 12'(vertical_low[u][4]), vertical_low[u][3:0]};
       for (int k = 1; k < 7; k++)
         smoothed_history[u][k] <= smoothed_history[u][k-1];
     end

@@ -26,10 +26,14 @@ module conductance_lane (
   logic [1:0][23:0]   dy_first;
   logic [1:0][23:0]   dy_second;
   logic [1:0][23:0]   dy_third;
-  logic signed [17:0] dx_outer;
+  logic [1:0][17:0]   dx_rows;
+  logic [1:0][17:0]   dy_rows;
   logic signed [16:0] dx_middle;
-  logic signed [17:0] dy_outer;
   logic signed [16:0] dy_middle;
+  logic signed [17:0] dx_outer;
+  logic signed [16:0] dx_middle_held;
+  logic signed [17:0] dy_outer;
+  logic signed [16:0] dy_middle_held;
 
   logic [20:0]        gx;
   logic [20:0]        gy;
@@ -46,6 +50,7 @@ module conductance_lane (
   logic [31:0]        square_rows [4];
   logic [1:0][31:0]   magnitude_first;
   logic [1:0][31:0]   magnitude_second;
+  logic [1:0][31:0]   magnitude_rows;
 
   logic [30:0]        magnitude;
 
@@ -146,16 +151,25 @@ module conductance_lane (
   end
 
   always_ff @(posedge clk) begin
-    dx_outer  <= 18'(dx_third[0] + dx_third[1]);
-    dx_middle <= $signed({1'b0, window[2][1]}) - $signed({1'b0, window[0][1]});
-    dy_outer  <= 18'(dy_third[0] + dy_third[1]);
-    dy_middle <= $signed({1'b0, window[1][2]}) - $signed({1'b0, window[1][0]});
+    dx_rows[0] <= dx_third[0][17:0];
+    dx_rows[1] <= dx_third[1][17:0];
+    dy_rows[0] <= dy_third[0][17:0];
+    dy_rows[1] <= dy_third[1][17:0];
+    dx_middle  <= $signed({1'b0, window[2][1]}) - $signed({1'b0, window[0][1]});
+    dy_middle  <= $signed({1'b0, window[1][2]}) - $signed({1'b0, window[1][0]});
+  end
+
+  always_ff @(posedge clk) begin
+    dx_outer       <= dx_rows[0] + dx_rows[1];
+    dx_middle_held <= dx_middle;
+    dy_outer       <= dy_rows[0] + dy_rows[1];
+    dy_middle_held <= dy_middle;
   end
 
   // Scharr sums
   always_ff @(posedge clk) begin
-    gx <= 21'(scharr(dx_outer, dx_middle));
-    gy <= 21'(scharr(dy_outer, dy_middle));
+    gx <= 21'(scharr(dx_outer, dx_middle_held));
+    gy <= 21'(scharr(dy_outer, dy_middle_held));
   end
 
   // Magnitudes. For a negative sum, -G >> 5 is ~G >> 5 plus one when the
@@ -202,7 +216,11 @@ module conductance_lane (
   assign magnitude_second = compress32(magnitude_first[0], magnitude_first[1], square_rows[3]);
 
   always_ff @(posedge clk) begin
-    magnitude <= 31'(magnitude_second[0] + magnitude_second[1]);
+    magnitude_rows <= magnitude_second;
+  end
+
+  always_ff @(posedge clk) begin
+    magnitude <= 31'(magnitude_rows[0] + magnitude_rows[1]);
   end
 
   // Contrast product rows, with 65536 << 16 for Y = X + 65536

@@ -32,9 +32,9 @@ module update_engine #(
 
   // Group k is requested in cycle k + 3 after start, is extracted in cycle
   // k + 6, reaches the lanes in cycle k + 7 and leaves them as new levels in
-  // cycle k + 13. The position counters start that many groups early.
+  // cycle k + 14. The position counters start that many groups early.
   localparam int HEAD_START  = -5 * LANES;
-  localparam int WRITE_START = -12 * LANES - 64;
+  localparam int WRITE_START = -13 * LANES - 64;
 
   // ==========================================================================
   // Control

@@ -33,6 +33,10 @@ module update_lane #(
   logic [8:0]          south_weight;
   logic [15:0]         level_edge;
 
+  logic [1:0][25:0]    east_rows;
+  logic [1:0][25:0]    south_rows;
+  logic [15:0]         level_product;
+
   logic signed [25:0]  south_flux;
   logic [26*DEPTH-1:0] south_history;
   logic [15:0]         level_flux;
@@ -52,7 +56,9 @@ module update_lane #(
   logic [45:0]         step_fourth [4];
   logic [1:0][45:0]    step_fifth;
   logic [1:0][45:0]    step_sixth;
-  logic [1:0][45:0]    step_rows;
+  logic [1:0][23:0]    step_rows;
+  logic                fraction_carry;
+  logic                low_carry;
   logic [23:0]         level_new;
 
   // Carry-save adder rows. Products and sums are reduced to two rows and
@@ -63,7 +69,7 @@ module update_lane #(
     compress[1] = ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
-  function automatic logic [45:0] flux_product(logic signed [16:0] difference, logic [8:0] weight);
+  function automatic logic [1:0][25:0] flux_product(logic signed [16:0] difference, logic [8:0] weight);
     logic [45:0]      rows [9];
     logic [45:0]      first [6];
     logic [45:0]      second [4];
@@ -79,7 +85,7 @@ module update_lane #(
     {third[1], third[0]} = compress(second[0], second[1], second[2]);
     third[2] = second[3];
     pair = compress(third[0], third[1], third[2]);
-    return pair[0] + pair[1];
+    return {pair[1][25:0], pair[0][25:0]};
   endfunction
 
   // The step is copied into every lane, so that the broadcast net has one
@@ -88,21 +94,28 @@ module update_lane #(
     step_held <= step;
   end
 
-  // A closed edge forces both factors to zero, so its flux is an exact zero
-  // even while the history still holds pixels from before the substep.
+  // A closed edge forces the weight to zero, which clears every product row,
+  // so its flux is an exact zero even while the history still holds pixels
+  // from before the substep.
   always_ff @(posedge clk) begin
-    east_difference  <= east_open ? $signed({1'b0, east_level}) - $signed({1'b0, center_level}) : '0;
-    south_difference <= south_open ? $signed({1'b0, head_level}) - $signed({1'b0, center_level}) : '0;
+    east_difference  <= $signed({1'b0, east_level}) - $signed({1'b0, center_level});
+    south_difference <= $signed({1'b0, head_level}) - $signed({1'b0, center_level});
     east_weight      <= east_open ? center_conductance + east_conductance : '0;
     south_weight     <= south_open ? center_conductance + head_conductance : '0;
     level_edge       <= center_level;
   end
 
-  // Edge flux
+  // Edge flux rows
   always_ff @(posedge clk) begin
-    east_flux  <= 26'(flux_product(east_difference, east_weight));
-    south_flux <= 26'(flux_product(south_difference, south_weight));
-    level_flux <= level_edge;
+    east_rows     <= flux_product(east_difference, east_weight);
+    south_rows    <= flux_product(south_difference, south_weight);
+    level_product <= level_edge;
+  end
+
+  always_ff @(posedge clk) begin
+    east_flux  <= east_rows[0] + east_rows[1];
+    south_flux <= south_rows[0] + south_rows[1];
+    level_flux <= level_product;
   end
 
   // Line history
@@ -153,12 +166,18 @@ module update_lane #(
     step_sixth = compress(step_fifth[0], step_fifth[1], step_fourth[3]);
   end
 
+  // The carry out of the 22 fraction bits is formed a stage early, so that
+  // the last stage adds only the 24 bits that are kept.
+  assign fraction_carry = 23'(23'(step_sixth[0][21:0]) + 23'(step_sixth[1][21:0]) >> 22) != '0;
+
   always_ff @(posedge clk) begin
-    step_rows <= step_sixth;
+    step_rows[0] <= step_sixth[0][45:22];
+    step_rows[1] <= step_sixth[1][45:22];
+    low_carry    <= fraction_carry;
   end
 
   // L + delta is one sum
-  assign level_new = 24'((step_rows[0] + step_rows[1]) >> 22);
+  assign level_new = step_rows[0] + step_rows[1] + 24'(low_carry);
 
   // Clamp to the pixel range
   always_ff @(posedge clk) begin
