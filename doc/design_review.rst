@@ -15,7 +15,8 @@ statement of work and working concrete cases through it. Each finding below
 was shown with a failing case, and the plan was corrected before the RTL was
 written. The table gives each finding, its severity, the correction, and the
 test or run that covers it. The result column gives the state at the commit
-named in the README.
+named in the README, where "passed" names a bench run, test or check that
+was run on that commit.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -38,7 +39,7 @@ named in the README.
        3.3.
      - Bench runs ``one_tile`` (three levels on a one-tile plane) and
        ``workload`` (two levels).
-     - see README
+     - passed
    * - 2
      - With a 3,840-byte stride, core rows cross 4 KiB boundaries (about 750
        row bursts a level), and a fence that counts 48 responses per core
@@ -48,7 +49,7 @@ named in the README.
        compares bursts issued with responses received.
      - Bench run ``cross4k``, with an AXI model that fails on any burst
        across 4 KiB in every run.
-     - see README
+     - passed
    * - 3
      - With 9 or 10 lanes a row does not divide into lane groups, and a word
        would be written in two parts without a write mask.
@@ -57,7 +58,7 @@ named in the README.
        realignment buffer and a write collector that forms whole words.
      - ``make lanes``: build and run at 6, 8 and 10 lanes, each substep
        against 4,096/N + 90 cycles.
-     - see README
+     - passed: 708, 534 and 430 cycles against 772, 602 and 499
    * - 4
      - Registers behind a clock gate whose enable is 0 in reset keep their
        power-up values, so an AXI valid can be high in reset.
@@ -65,7 +66,7 @@ named in the README.
      - Every clock gate is held open while its domain is in reset.
      - Four-state Icarus run, gate-level simulation from random and all-ones
        starts, bench run ``reset_both`` from the simulator's start state.
-     - see README
+     - reset_both passed; the four-state and gate-level runs are not run yet
    * - 5
      - A core reset in mid-burst or in mid-core leaves the far end of a link
        with stale state, so framing is off for the next core.
@@ -74,7 +75,7 @@ named in the README.
        ``core_rst_n`` with the block, and the next transfer starts afresh.
      - Bench run ``reset_core``, resetting on each link, with the AXI and
        detector models reset with the core, then a full checked run.
-     - see README
+     - passed
    * - 6
      - A write that clears DONE raises the acknowledge on the same edge, and
        the separate synchronizers can show ``reg_ack`` before ``reg_irq``
@@ -85,7 +86,7 @@ named in the README.
        holding register is not reset.
      - Bench run ``registers`` (reg_irq checked on the cycle reg_ack rises)
        and ``reset_core`` (a read overlapping a core reset).
-     - see README
+     - passed
    * - 7
      - One source point per bump at a 50 um pitch reads 2.7 to 4% static
        drop at the SRAM row's density, and one row of bumps per rail reads
@@ -104,7 +105,7 @@ named in the README.
        and hold buffers at the channel mouths, the east end kept for the
        detector pins.
      - ``make check-floorplan`` in CI and the placed layout picture.
-     - see README
+     - passed on r03 and r04
    * - 9
      - Port registers behind the loader's and writer's clock gates get up to
        84 ps of skew, outside 30 ps of the mean arrival.
@@ -121,7 +122,7 @@ named in the README.
        result, and never lowers RREADY while a burst is outstanding.
      - Bench run ``backpressure`` with seed 2, whose AXI model serves one
        burst at a time across both channels.
-     - see README
+     - RREADY check passed in every run; one-burst model run: see README
    * - 11
      - An asynchronously asserted reset reaches synchronous-reset registers
        near a clock edge, so some bits of a request load while others clear,
@@ -132,7 +133,7 @@ named in the README.
        not reset, so the core never samples a half-cleared request.
      - Bench run ``reset_handshake`` (a reset in each cycle of a write) and
        the sign-off ``crossings`` check of the reset scheme.
-     - see README
+     - reset_handshake passed; crossings is not run yet
    * - 12
      - Replicated border pixels are padded once, drift after the first
        substep, and exchange flux with plane pixels, so the plane's border
@@ -142,4 +143,28 @@ named in the README.
        every substep. Replication still feeds the gradients.
      - Reference model test of the border rule, and every bench case (each
        tile of the bench planes touches a border).
-     - see README
+     - model test and every bench run passed
+   * - 13
+     - The plan says the register port never acknowledges while the core is
+       in reset. An acknowledge raised one cycle before a core reset is
+       already in the reg_clk synchronizer and reaches the host during the
+       reset, and clearing it there turns a finished read into a second
+       read after the reset, which returns 0.
+     - medium
+     - The core keeps an acknowledge it has raised until the port drops its
+       request, and raises no new one in reset. The interface document
+       gives both outcomes of an access that meets a core reset.
+     - Bench run ``reset_core`` (a read that overlaps a core reset) and the
+       register unit bench.
+     - passed
+   * - 14
+     - The plan sizes the block at about 50,000 cells. The number formats
+       need two 9x17 and one 28x16 product per update lane and cycle, and
+       two 15-bit squares and a 31x16 product per conductance lane, and the
+       first synthesis counted 164,127 cells.
+     - high
+     - No fix keeps the formats. Flip-flops were cut by a third and the
+       planned size is corrected to the synthesized count, with
+       UPDATE_LANES at 8, the least that meets the 4,200-cycle pass.
+     - Synthesis cell count in each run record.
+     - 148,549 cells at r04, a miss of the statement of work's size

@@ -274,3 +274,115 @@ Clock gates are ``ICGx1`` cells behind ``clock_gate``, one for each update
 lane, each conductance lane, the loader's and the writer's datapaths and the
 sequencer's tables, with SE driven by ``scan_en``. Registers on port paths
 stay on ungated clock leaves.
+
+5 Size
+======
+
+The first synthesis of the full design sets the planned size. The figures
+below come from the synthesized netlist named in the README. Most of the
+cells are in the arithmetic that the number formats of section 2.2 demand at
+909 ps: each update lane forms two 9x17 flux products and a 28x16 step
+product every cycle, and each conductance lane two 15-bit squares and a 31x16
+contrast product. The planned size of about 50,000 cells in the statement of
+work is therefore corrected to the synthesized figure, and UPDATE_LANES stays
+at 8, the least that meets the 4,200-cycle pass.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The outline is a 4:1 rectangle. Utilization is standard-cell area of the
+synthesized netlist plus macro area, over core area, and starts at 52%. The
+core height is therefore sqrt((A_cells + A_macros) / (0.52 x 4)), rounded to
+whole rows of 0.270 um, and the width four times that, rounded to whole
+sites of 0.054 um. A margin of 2.16 um on every side, a whole number of rows,
+sites and M4 tracks, holds the pins. The figures of the synthesized netlist
+named in the README are given below.
+
+==================== ============
+Quantity             Value
+==================== ============
+Cell area            see README
+Macro area           9,831 um2
+Core width x height  see README
+Die width x height   core + 4.32 um
+==================== ============
+
+6.2 SRAM row
+------------
+
+The fourteen macros form one row along the south core edge, flush with it, as
+seven facing pairs. The west macro of a pair is mirrored (MY) and the east one
+is not (R0), so both put their M4 pins into the channel between them. A pair
+holds two banks of one buffer. The order from west to east is L0, L1, L2, G,
+L0, L1, L2, with banks 0 and 1 of each tile buffer west of the conductance
+pair and banks 2 and 3 east of it, so every buffer has banks near and far from
+the lane array.
+
+The channel between the macros of a pair is 9.072 um wide, which carries the
+278 pins of the pair out on M3, M5 and M7 tracks, and holds no standard
+cells. Back-to-back macros stand 1.08 um apart. The row is 304 um long and is
+centred in the core, which leaves the east end of the south edge free for the
+detector pins. Soft blockages 3 um deep at each channel mouth keep unrelated
+logic away from the bank slices and SRAM hold buffers that belong there.
+
+6.3 Pins
+--------
+
+Pins are placed by interface. AXI read pins take the north edge's west half,
+AXI write pins its east half, detector pins the south edge east of the SRAM
+row, and the register port, clocks, resets, test and scan pins the west edge.
+Horizontal pins are on M4 and vertical ones on M5.
+
+7 Power grid
+============
+
+The grid has M1 and M2 rails on every row, M5 vertical and M6 horizontal
+straps at a 5.4 um pitch (M5 also crosses the SRAMs to reach their M4 rails),
+M7 straps only as the stack to the M8 and M9 mesh, and M8 and M9 straps of
+1.6 um at a 10.8 um pitch, which carry power alone. Signal routing uses M1 to
+M7.
+
+The chip feeds each rail from 16 um bumps on M9 on a 50 um lattice, the VSS
+lattice offset by 25 um from the VDD lattice in both directions, so that each
+rail has two bump rows over the strip. Each bump enters the static drop
+analysis as the points of the M9 straps under its pad. The limit is 2% of
+the supply on each rail at the SS corner, with each SRAM taken at 3 mW.
+
+8 Clocking
+==========
+
+``core_clk`` enters on the west edge and runs on a double-width,
+double-spacing trunk to the middle of the strip, where a balanced tree
+starts. The SRAM clock pins are taken off the macro tree and hung on the
+register tree after it is built. Registers on port paths sit on ungated
+leaves and must arrive within 30 ps of the mean clock arrival at SS and FF.
+``reg_clk`` has a small tree of its own at the west end.
+
+9 Timing budgets
+================
+
+The paths that set the clock are listed below, at the SS corner with 5% OCV
+and 30 ps setup uncertainty.
+
+=============================== ===================================================
+Path                            Budget
+=============================== ===================================================
+Bank request to SRAM pins       909 - 30 - 50 setup = 829 ps, mux and wire in one channel
+SRAM read to capture            218 ps + 10% derate, in the channel
+Capture to the lanes            one cycle for up to about 180 um
+AXI ports                       909 - 410 - 30 = 469 ps, registers next to the pins
+Detector ports                  909 - 320 - 30 = 559 ps
+Register port                   5 ns of 10 ns
+=============================== ===================================================
+
+Each multiplier takes at most two stages. At placement, with scan flops,
+clock gates, 5% OCV and the uncertainty in, the worst setup slack on
+``core_clk`` must be within 45 ps (5%) of the period before routing starts.
+
+In the ``capture`` and ``shift`` modes both clocks run at 10 ns, and every
+port, the scan ports included, has an input and output budget of 1,000 ps
+(10% of the period) against its clock. In the ``func`` mode the scan and
+test ports have a budget of 10% of their clock's period.

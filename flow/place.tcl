@@ -1,6 +1,6 @@
 # ==============================================================================
 # place.tcl
-# Placement, scan stitch and electrical repair
+# Placement, scan stitch and repair
 # ==============================================================================
 
 read_db $::env(BUILD_DIR)/6_scan.odb
@@ -31,11 +31,12 @@ source $::env(PROJECT_ROOT)/flow/scan_stitch.tcl
 # Repair at SS and FF
 # ------------------------------------------------------------------------------
 
-# Setup repair waits for the clock tree, because repair_timing had not finished
-# its first pass after 15 minutes here on ideal clocks
 estimate_parasitics -placement
 buffer_ports
 repair_design
+
+# Setup repair on ideal clocks at both corners
+repair_timing -setup -setup_margin 0 -max_passes 10
 
 # ------------------------------------------------------------------------------
 # Detailed placement
