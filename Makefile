@@ -49,7 +49,7 @@ early: place
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: model-test cases-check lanes bench place check-floorplan early
+ci: model-test cases-check lanes bench place check-floorplan vt-report early
 
 clean:
 	rm -rf build/*

@@ -278,14 +278,28 @@ stay on ungated clock leaves.
 5 Size
 ======
 
-The first synthesis of the full design sets the planned size. The figures
-below come from the synthesized netlist named in the README. Most of the
+The first synthesis of the full design set the planned size. Most of the
 cells are in the arithmetic that the number formats of section 2.2 demand at
 909 ps: each update lane forms two 9x17 flux products and a 28x16 step
 product every cycle, and each conductance lane two 15-bit squares and a 31x16
 contrast product. The planned size of about 50,000 cells in the statement of
-work is therefore corrected to the synthesized figure, and UPDATE_LANES stays
-at 8, the least that meets the 4,200-cycle pass.
+work cannot be met with these formats, so it is corrected to the synthesized
+figure, and UPDATE_LANES stays at 8, the least that meets the 4,200-cycle
+pass. The cells of the synthesized netlist of run r05 are given below by
+unit.
+
+=========================== ======== ======== ==========
+Unit                        Cells    Flops    Area (um2)
+=========================== ======== ======== ==========
+update_engine, 8 lanes      62,878   8,036    8,287
+conductance_engine, 4 lanes 46,837   5,736    6,169
+sequencer                   14,289   1,968    1,654
+bank_crossbar               11,466     983    1,272
+tile_writer                  7,357   1,184      897
+tile_loader                  5,922   1,156      785
+reg_port and resets            410      85       53
+Total                      149,159  19,148   19,118
+=========================== ======== ======== ==========
 
 6 Floorplan
 ===========
@@ -298,17 +312,19 @@ synthesized netlist plus macro area, over core area, and starts at 52%. The
 core height is therefore sqrt((A_cells + A_macros) / (0.52 x 4)), rounded to
 whole rows of 0.270 um, and the width four times that, rounded to whole
 sites of 0.054 um. A margin of 2.16 um on every side, a whole number of rows,
-sites and M4 tracks, holds the pins. The figures of the synthesized netlist
-named in the README are given below.
+sites and M4 tracks, holds the pins. The figures for the synthesized netlist
+of run r05 are given below. The outline is fixed when the RTL is frozen.
 
-==================== ============
+==================== ====================
 Quantity             Value
-==================== ============
-Cell area            see README
+==================== ====================
+Cell area            19,118 um2
 Macro area           9,831 um2
-Core width x height  see README
-Die width x height   core + 4.32 um
-==================== ============
+Core area            55,687 um2
+Core width x height  471.96 x 117.99 um
+Die width x height   476.28 x 122.31 um
+Utilization          51.99%
+==================== ====================
 
 6.2 SRAM row
 ------------
@@ -324,8 +340,8 @@ the lane array.
 The channel between the macros of a pair is 9.072 um wide, which carries the
 278 pins of the pair out on M3, M5 and M7 tracks, and holds no standard
 cells. Back-to-back macros stand 1.08 um apart. The row is 304 um long and is
-centred in the core, which leaves the east end of the south edge free for the
-detector pins. Soft blockages 3 um deep at each channel mouth keep unrelated
+centred in the core, which leaves 84 um at the east end of the south edge
+free for the detector pins. Soft blockages 3 um deep at each channel mouth keep unrelated
 logic away from the bank slices and SRAM hold buffers that belong there.
 
 6.3 Pins

@@ -18,7 +18,7 @@ FLOW_ENV        := PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(FLOW_BUILD) FLOW_HOME=$(FL
 # DFFHQx4 has no scan twin.
 FLOW_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: synth floorplan macros pins pdn scan place check-floorplan picture
+.PHONY: synth floorplan macros pins pdn scan place check-floorplan picture vt-report
 
 # ------------------------------------------------------------------------------
 # Stage runner
@@ -102,3 +102,11 @@ check-floorplan: place
 picture: place
 	PICTURE_ODB=$(FLOW_BUILD)/7_place.odb PICTURE_PNG=$(FLOW_BUILD)/7_place_view.png \
 	    QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Threshold flavours
+# ------------------------------------------------------------------------------
+
+vt-report: place
+	REPORT_ODB=$(FLOW_BUILD)/7_place.odb REPORT_TXT=$(FLOW_BUILD)/reports/7_vt.txt \
+	    $(FLOW_OPENROAD) flow/report_vt.tcl

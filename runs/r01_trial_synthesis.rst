@@ -36,6 +36,5 @@ took single-stage flux products: flops fell by 24% in the update engine and
 cells are in the arithmetic.
 
 The statement of work's planned size cannot be met with these formats. The
-planned size is corrected to the synthesized figure (146,317 cells without
-buffers and ties at commit e08408c), UPDATE_LANES stays at 8, and the miss is
-listed in the README.
+planned size is corrected to the synthesized figure, UPDATE_LANES stays at
+8, and the miss is listed in the README.

@@ -19,6 +19,8 @@ Run   Commit   Stage        WNS (ps)  TNS (ps)    Hold   Overflow  DRC    Cells 
 r01   37faefd  synthesis    --        --          --     --        --     164,127      30,032
 r02   37faefd  placement    -352.7    not kept    --     --        --     164,113      32,761
 r03   ec18dc5  placement    -256.8    -14,717     --     --        --     148,216      30,924
+r04   b6f1ae6  placement    -168.6    -5,525      --     --        --     148,549      30,978
+r05   6a3956d  placement    +3.0      0           --     --        --     149,159      31,446
 ===== ======== ============ ========= =========== ====== ========= ====== ============ ==========
 
 Cells are those of the synthesized netlist. Area is the design area that
