@@ -39,7 +39,9 @@ and the `signoff run --only lock,design,bench,mutants` of the same run.
 | Full sign-off in func, capture and shift | SIGNOFF PASS | not run | open |
 | Revision B ECO | hold 10 ps, transition 100 ps | not started | open |
 
-The testbench's twelve runs pass, and the mutant check passes with six
+The testbench's twelve runs pass, they cover 99.8% of the RTL's lines and
+99.6% of its branches (the coverage check at commit 1ee5401, now part of
+CI), and the mutant check passes with six
 survivors, none of which the testbench can see at the ports by the
 specification's rules: a status flag set only by a bank conflict that the
 schedule excludes, a clock gate's test enable, a reset of a response register
@@ -64,14 +66,14 @@ modes, and the flow through placement with setup met at SS. Open: the clock
 tree, hold repair, routing, fill and GDS, the whole sign-off run, the
 project's own scripts that the sign-off command does not cover (scan shift
 through every chain, the four-state run, hold-buffer area, skew and
-insertion delay), coverage, the RTL freeze with its outline, revision B, and
+insertion delay), the RTL freeze with its outline, revision B, and
 the hand-off views.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reference
 model's tests, the regeneration check of the test cases, the 6, 8 and 10 lane
-test, `signoff run --only lock,design,bench,mutants`, the flow through
+test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through
 placement (synthesis, floorplan, SRAM row, pins, power grid, scan, placement
 and the fatal constraint, placement and supply checks), the floorplan and scan
 check, the threshold-flavour report, and `signoff run --early` on the placed
@@ -83,7 +85,7 @@ of it in synthesis, placement and the mutant runs.
 | `make model-test` | unit tests of the Python reference model |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make lanes` | builds the update engine at 6, 8 and 10 lanes and checks each substep's cycles |
-| `make bench` | `signoff run --only lock,design,bench,mutants` |
+| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis and the own Tcl stages through placement, into `build/adonara_fed/` |
 | `make check-floorplan` | utilization, outline, SRAM row, pins, routing layers and scan chains of the placed design |
 | `make early` | `signoff run --early` on the placed database |
