@@ -31,7 +31,7 @@ and the `signoff run --only lock,design,bench,mutants` of the same run.
 | SRAMs | fourteen 256x64 | fourteen `fakeram_256x64`, seven facing pairs on the south edge | met |
 | Outline and starting utilization | 4:1, 52% | 471.96 x 117.99 um core, 4.000:1, 51.99% | met |
 | Pin edges, macro row, channels, routing layers, scan chains | as planned | floorplan check passed | met |
-| Scan chains | 16, none mixing clocks | 15 of 1,270 to 1,271 core_clk flops, 1 of 83 reg_clk flops | stitched; shift not simulated |
+| Scan chains | 16, none mixing clocks | 15 of 1,270 core_clk flops each, 1 of 83 reg_clk flops | stitched; shift not simulated |
 | SLVT share | at most 25% of cells | 23.81% after placement | met at placement |
 | Hold uncertainty, hold buffers under 10% of area | 5 ps | no clock tree yet | not measured |
 | Max transition | 150 ps | no routed database yet | not measured |
@@ -40,16 +40,15 @@ and the `signoff run --only lock,design,bench,mutants` of the same run.
 | Revision B ECO | hold 10 ps, transition 100 ps | not started | open |
 
 The testbench's twelve runs pass, they cover 99.8% of the RTL's lines and
-99.6% of its branches (the coverage check at commit 1ee5401, now part of
-CI), and the mutant check passes with six
-survivors, none of which the testbench can see at the ports by the
-specification's rules: a status flag set only by a bank conflict that the
-schedule excludes, a clock gate's test enable, a reset of a response register
-that is always loaded with its valid, a read of a conductance word one cycle
-early from a bank that holds its data, a strip select that is flipped only in
-cycles that use no request, and a read-capture condition whose extra captures
-are never read. These are recorded as weaknesses of the bench rather than
-hidden.
+99.6% of its branches (the coverage check at commit 1ee5401, now part of CI),
+and the mutant check passes with six survivors, none of which the testbench
+can see at the ports by the specification's rules: a status flag set only by a
+bank conflict that the schedule excludes, a clock gate's test enable, a reset
+of a response register that is always loaded with its valid, a read of a
+conductance word one cycle early from a bank that holds its data, a strip
+select that is flipped only in cycles that use no request, and a read-capture
+condition whose extra captures are never read. These are recorded as
+weaknesses of the bench rather than hidden.
 
 The planned size is missed. The number formats of the specification need two
 9x17 products and one 28x16 product per update lane and cycle, and two 15-bit
