@@ -9,7 +9,7 @@ r02 First placement
 
 The first netlist (r01, commit 37faefd) was placed on the designed floorplan:
 a 482.76 x 120.69 um core at 51.89% utilization, the SRAM row centred on the
-south edge from 91.4 to 395.7 um, sixteen scan chains of 1,282 or 1,283
+south edge from 91.4 to 395.7 um, fifteen scan chains of 1,282 or 1,283
 core_clk flops and one of 83 reg_clk flops. Global placement ran routability
 driven at a target density of 0.60, then repair_design and detailed
 placement. The report of the stage gave:
