@@ -53,19 +53,23 @@ foreach inst [$block getInsts] {
 
 repair_clock_inverters
 
+# Clusters of 16 registers and BUFx4 to BUFx12 (the r08 tree). Run r10's
+# clusters of 30 on BUFx8 to BUFx16f were shallower but left 196 network pins
+# over 60 ps at TT, on branch nets that fed up to 16 large leaf buffers
+# (runs/r10_closure.rst, Clocks).
 clock_tree_synthesis \
-    -buf_list                     {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -root_buf                     BUFx16f_ASAP7_75t_L \
+    -buf_list                     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -root_buf                     BUFx12_ASAP7_75t_L \
     -sink_clustering_enable \
-    -sink_clustering_size         30 \
+    -sink_clustering_size         16 \
     -sink_clustering_max_diameter 40 \
-    -distance_between_buffers     60 \
+    -distance_between_buffers     40 \
     -apply_ndr                    none \
     -dont_use_dummy_load \
     -repair_clock_nets
 
 # Long branch wires from the macro tree to the gates left 100 ps of slew at TT
-repair_clock_nets -max_wire_length 80
+repair_clock_nets -max_wire_length 60
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
@@ -239,10 +243,11 @@ puts [exec cat $reports/8_gate_balance.txt]
 # Clock buffer drive
 # ------------------------------------------------------------------------------
 
-# Two rounds, since a larger buffer loads the net above it more
+# Two rounds, since a larger buffer loads the net above it more. Leaf buffers
+# stop at BUFx12: larger ones loaded their branch nets past the limit on r10.
 foreach round {1 2} {
     estimate_parasitics -placement
-    set weak [weak_clock_drivers 55.0]
+    set weak [weak_clock_drivers 55.0 BUFx12_ASAP7_75t_L]
     foreach driver $weak {
         lassign $driver name size
         replace_cell [get_cells $name] [lindex [get_lib_cells */$size] 0]

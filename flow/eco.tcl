@@ -24,12 +24,18 @@ set sdc_file       [eco_setting ECO_SDC            $::env(PROJECT_ROOT)/constrai
 
 # The block is routed again in full after repair, which on run r08 moved
 # setup by 18 ps and left 160 pins up to 21 ps over the slew limit, so each
-# repair keeps that much margin
+# repair keeps that much margin. A 20% slew margin still left one pin 0.2 ps
+# over on run r10, so slew keeps 30%.
 set setup_margin   [eco_setting ECO_SETUP_MARGIN   25]
 set hold_margin    [eco_setting ECO_HOLD_MARGIN    10]
-set slew_margin    [eco_setting ECO_SLEW_MARGIN    20]
+set slew_margin    [eco_setting ECO_SLEW_MARGIN    30]
 set max_transition [eco_setting ECO_MAX_TRANSITION 150]
 set hold_buffers   [eco_setting ECO_HOLD_BUFFERS   2]
+# Clock buffers whose loads see more than this slew at SS (ps) are upsized on
+# the extracted tree; 0 leaves the tree as it is (revision B freezes it). On
+# run r11's tree, the worst pin's 80.9 ps at SS went with 57.9 ps at TT, so
+# 75 ps at SS keeps about 6 ps under the 60 ps limit at TT.
+set clock_slew     [eco_setting ECO_CLOCK_SLEW     75]
 set step           [eco_setting ECO_STEP           all]
 
 set stage       [file rootname [file tail $output_odb]]
@@ -146,6 +152,23 @@ global_route -start_incremental
 # repair_design stops (RSZ-0074).
 est::set_parasitics_src placement
 
+# Leaf buffers are capped at BUFx12 while the tree is built, since larger ones
+# loaded their branch nets too much on run r10. A few leaves whose register
+# clusters spread wide then miss the limit once the tree is routed (11 pins up
+# to 66 ps at TT on one leaf at global routing, run r11): those, and any branch
+# that the upsizing loads, take the next size here.
+set clock_upsized 0
+if {$clock_slew > 0} {
+    foreach round {1 2} {
+        set weak [weak_clock_drivers $clock_slew BUFx24_ASAP7_75t_L]
+        foreach driver $weak {
+            lassign $driver name size
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$size] 0]
+        }
+        incr clock_upsized [llength $weak]
+    }
+}
+
 # The flow SDC holds test_mode at 0, which leaves its wire out of slew repair
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin
@@ -243,6 +266,11 @@ puts $file [format "%-10s %8d %8.3f" moved   $moved   [expr {$moved * $percent}]
 puts $file [format "%-10s %8d %8.3f" removed $removed [expr {$removed * $percent}]]
 puts $file ""
 puts $file "nets with new pins [dict size $changed_nets], hold buffers inserted [rsz::hold_buffer_count]"
+if {$clock_slew > 0} {
+    puts $file "clock buffers upsized $clock_upsized, above $clock_slew ps at SS"
+} else {
+    puts $file "clock buffers upsized 0, clock drive repair off"
+}
 puts $file ""
 puts $file $figure_header
 write_figures $file "routed, extracted"            $before

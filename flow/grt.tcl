@@ -59,7 +59,7 @@ global_route -end_incremental -congestion_report_file $reports/9_congestion_timi
 # change outside them (EST-0104).
 estimate_parasitics -global_routing
 
-set weak_leaves [weak_clock_drivers 55.0]
+set weak_leaves [weak_clock_drivers 55.0 BUFx12_ASAP7_75t_L]
 
 global_route -start_incremental
 foreach leaf $weak_leaves {

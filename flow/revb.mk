@@ -20,7 +20,8 @@ REVB_MOVE_LIMIT := 3322
 # the cap is 3%, which the 10% area limit leaves room for.
 REVB_ECO_VARS   := ECO_INPUT_ODB=$(REVB_BUILD)/10_start.odb ECO_OUTPUT_ODB=$(REVB_BUILD)/10_eco.odb \
                    ECO_SDC=$(CURDIR)/$(REVB_SDC) ECO_STEP=all \
-                   ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=10 ECO_MAX_TRANSITION=100 ECO_HOLD_BUFFERS=3
+                   ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=10 ECO_MAX_TRANSITION=100 ECO_HOLD_BUFFERS=3 \
+                   ECO_CLOCK_SLEW=0
 
 REVB_STAGES     := revb-start revb-eco revb-final revb-gds
 REVB_CHECKS     := revb-signoff-run revb-frozen revb-frozen-selftest revb-changes revb-clock revb-area revb-scan-check
@@ -41,7 +42,8 @@ revb-start: final
 	    cp $(REVA_BUILD)/11_final.odb $(REVB_BUILD)/10_start.odb && \
 	    cp $(REVA_BUILD)/reports/7_scan_chains.txt $(REVB_BUILD)/reports/7_scan_chains.txt)
 
-# eco.tcl builds no tree, repairs no clock net and locks every unchanged cell
+# eco.tcl builds no tree, repairs no clock net, resizes no clock buffer
+# (ECO_CLOCK_SLEW=0) and locks every unchanged cell
 # while it legalizes, so the tree's cells, the SRAMs, the grid and the chains
 # stay. It routes every signal net again, clock nets included, so the tree's
 # wires do not.

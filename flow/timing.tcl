@@ -70,8 +70,12 @@ proc repair_design_live {args} {
 
 # Each clock buffer whose loads see more than limit ps of slew, with the next
 # size up
-proc weak_clock_drivers {limit} {
+proc weak_clock_drivers {limit {leaf_cap BUFx24_ASAP7_75t_L}} {
     set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    set leaf_top [lsearch -exact $sizes $leaf_cap]
+    if {$leaf_top < 0} {
+        error "weak_clock_drivers: $leaf_cap is not a clock buffer size"
+    }
     set weak    {}
     set buffers 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -81,11 +85,16 @@ proc weak_clock_drivers {limit} {
         if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
         incr buffers
         set worst 0.0
+        set leaf  0
         foreach load [$net getITerms] {
             if {![$load isInputSignal] && [[$load getMTerm] getSigType] ne "CLOCK"} continue
+            if {[[$load getMTerm] getName] eq "CLK"} { set leaf 1 }
             set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
             set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
         }
+        # A leaf buffer grown past the cap loads its branch net more than it
+        # helps its own registers
+        if {$leaf && $size >= $leaf_top} continue
         if {$worst > $limit} {
             lappend weak [list [$inst getName] [lindex $sizes [expr {$size + 1}]]]
         }
