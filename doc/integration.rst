@@ -68,23 +68,21 @@ been analysed again.
 Both clocks enter on the west edge. Each has its own tree inside the block,
 balanced to the mean arrival of its registers, and the SRAM clock pins hang
 on the register tree. The chip must budget the insertion delay below
-between its clock source and the block's registers (run r10, extracted
+between its clock source and the block's registers (run r11, extracted
 parasitics, mode ``func``, ``flow/report_clock.tcl``).
 
 ============ ======== ======== ======== ==================== ============
 Clock        SS (ps)  TT (ps)  FF (ps)  Period in ``func``   Skew at SS
 ============ ======== ======== ======== ==================== ============
-core_clk     499      385      323      909 ps               118 ps
-reg_clk      62       46       37       10 ns                3 ps
+core_clk     593      446      363      909 ps               105 ps
+reg_clk      66       48       39       10 ns                2 ps
 ============ ======== ======== ======== ==================== ============
 
 The insertion delay is the mean arrival at the clock's register clock pins.
-Registers on port paths are on ungated leaves. In run r10, 51 of the 849
-port registers (``writer/det_data``) arrive up to 35 ps after the mean at
-SS, against the 30 ps that the port budgets of section 5 assume, so the
-detector stream's outputs can leave up to 5 ps later than the budget
-assumes until the tree is rebuilt. Sign-off's own port skew limit (5% of
-the period) is met.
+Registers on port paths are on ungated leaves. In run r11 all 849 port
+registers arrive within 30 ps of the mean at every corner (worst 25.9 ps at
+SS, 18.8 ps at TT and 17.3 ps at FF), as the port budgets of section 5
+assume.
 
 ``core_clk`` and ``reg_clk`` are asynchronous. Every crossing between them
 passes a two-flop synchronizer or is held by a synchronized handshake, so
@@ -133,8 +131,8 @@ Ports                               Budget    Assumption outside the block
 
 Registers on port paths sit on ungated clock leaves and are meant to arrive
 within 30 ps of their clock's mean arrival at every corner, so that the
-budgets hold at the pins to within that skew (see section 3 for the
-registers of run r10 that do not).
+budgets hold at the pins to within that skew (section 3 gives the figures
+of run r11).
 
 6 Test
 ======
@@ -188,7 +186,7 @@ SDC, by mode      the block's constraints with the mode fixed, written by
 
 The Liberty models carry no derates: the chip applies its own 5% OCV, and
 10% on the SRAMs. They hold the late clock-to-output delay only, so an
-output hold check at the chip reads up to 48 ps optimistic at SS (run r10) against
+output hold check at the chip reads up to 44 ps optimistic at SS (run r11) against
 flat timing. A reset pin's arc in the model is an ordinary setup arc, and
 the chip must restate the reset's bound.
 

@@ -446,18 +446,20 @@ tree:
 
 1. Every clock gate is an ``ICGx4``, because an ``ICGx1`` that fed leaf
    buffers directly left up to 150 ps of slew on them at TT.
-2. Leaves hold up to 30 registers within 40 um, tree buffers are ``BUFx8``
-   to ``BUFx16f`` and stand at most 60 um apart, and clock wires longer than
-   80 um are buffered again. Clusters of 16 on ``BUFx4`` to ``BUFx12`` with
-   buffers 40 um apart took one more level and gave 525 ps of mean insertion
-   delay and 114 ps of skew at SS after placement, against 432 ps and 66 ps
-   for this tree.
+2. Leaves hold up to 16 registers within 40 um, tree buffers are ``BUFx4``
+   to ``BUFx12`` and stand at most 40 um apart, and clock wires longer than
+   60 um are buffered again. A shallower tree of clusters of 30 on ``BUFx8``
+   to ``BUFx16f``, 60 um apart, gave 499 ps of mean insertion at SS instead
+   of 593 ps, but its upsized leaf buffers loaded their branch nets, and 196
+   network pins ended over 60 ps at TT on the routed run r10.
 3. Every clock net that drives no register or SRAM (the port nets and the
    branches between tree buffers) takes double width and double spacing. On
    these nets the slew is set by the wire rather than by the driver.
 4. A clock buffer whose loads see more than 55 ps at SS takes the next size
-   up, once after the tree and again after global routing, to hold 60 ps at
-   TT.
+   up, once after the tree and again after global routing, but a leaf
+   buffer grows no further than ``BUFx12``. On the routed, extracted tree,
+   the post-route ECO then upsizes any clock buffer whose loads see more than
+   75 ps at SS, which keeps about 6 ps under 60 ps at TT.
 5. The gates hang on their own branch of the tree, and each gated branch is
    delayed by buffers ahead of its gate until its registers' mean arrival
    is within 15 ps of the ungated registers' mean at SS.

@@ -37,11 +37,21 @@ r10   6c7137a  routed       -25.8     --          -15.4  0         0      148,45
 r10   6f79ae9  ECO routed   +0.89     0           +3.70  0         0      148,452      32,843
 r10   6f79ae9  sign-off     pass      --          pass   --        0      148,452      32,843
 rb1   94b95ee  ECO repair   +6.6      0           +8.0   --        --     149,158      --
+r11   3c0545f  placement    +28.8     0           --     --        --     148,452      31,618
+r11   3c0545f  clock tree   +1.84     0           +3.00  --        --     148,452      32,283
+r11   3c0545f  global route +2.09     0           +0.09  0         --     148,452      32,413
+r11   3c0545f  routed       -21.2     --          -14.7  0         0      148,452      --
+r11   3c0545f  ECO routed   +3.1      0           +1.0   0         0      148,452      32,817
+rb2   77fe004  B ECO on r10 -12.2     --          +3.2   --        0      148,452      33,732
 ===== ======== ============ ========= =========== ====== ========= ====== ============ ==========
 
 The r10 sign-off row passes setup and hold in every mode and corner; its
 figures are in ``r10_closure.rst``. Run rb1 is the revision B repair on r08's database, with 10 ps of hold
-uncertainty and Steiner estimates for the changed nets.
+uncertainty and Steiner estimates for the changed nets. Run r11 rebuilt
+revision A with the grid fix and the deeper clock tree
+(``r11_closure.rst``), and run rb2 is the whole revision B ECO on r10's
+final database with 10 ps of hold uncertainty and 100 ps of max transition
+(``rb2_revb_r10.rst``).
 
 Cells are those of the synthesized netlist. Area is the design area that
 OpenROAD reports after placement (cells, taps and macros), or the synthesized
