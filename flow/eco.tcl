@@ -36,6 +36,11 @@ set hold_buffers   [eco_setting ECO_HOLD_BUFFERS   2]
 # run r11's tree, the worst pin's 80.9 ps at SS went with 57.9 ps at TT, so
 # 75 ps at SS keeps about 6 ps under the 60 ps limit at TT.
 set clock_slew     [eco_setting ECO_CLOCK_SLEW     75]
+# Port registers further than this from the mean clock arrival at SS (ps,
+# derated) move to a leaf of the same clock gate nearer the mean, within
+# ECO_PORT_REACH um; 0 leaves them (revision B freezes the tree)
+set port_skew      [eco_setting ECO_PORT_SKEW      25]
+set port_reach     [eco_setting ECO_PORT_REACH     100]
 set step           [eco_setting ECO_STEP           all]
 
 set stage       [file rootname [file tail $output_odb]]
@@ -169,6 +174,17 @@ if {$clock_slew > 0} {
     }
 }
 
+# On run r11 two scan-in registers sat on a leaf 74 ps after the mean at SS,
+# which sign-off's port skew bound (5% of the period) fails
+set port_moves {}
+if {$port_skew > 0} {
+    source $::env(PROJECT_ROOT)/flow/port_clocks.tcl
+    lassign [move_port_registers $port_skew $port_reach] port_mean port_moves
+    foreach move $port_moves {
+        puts "eco: port register [lindex $move 0] from [lindex $move 1] to [lindex $move 2]"
+    }
+}
+
 # The flow SDC holds test_mode at 0, which leaves its wire out of slew repair
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin
@@ -266,6 +282,11 @@ puts $file [format "%-10s %8d %8.3f" moved   $moved   [expr {$moved * $percent}]
 puts $file [format "%-10s %8d %8.3f" removed $removed [expr {$removed * $percent}]]
 puts $file ""
 puts $file "nets with new pins [dict size $changed_nets], hold buffers inserted [rsz::hold_buffer_count]"
+puts $file "port registers moved to another leaf [llength $port_moves], beyond $port_skew ps of the mean"
+foreach move $port_moves {
+    lassign $move name from to before after
+    puts $file [format "  %s: %+.1f ps on %s, %+.1f ps on %s" $name $before $from $after $to]
+}
 if {$clock_slew > 0} {
     puts $file "clock buffers upsized $clock_upsized, above $clock_slew ps at SS"
 } else {

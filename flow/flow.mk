@@ -116,7 +116,7 @@ FLOW_ECO_VARS   := $(foreach name,ECO_INPUT_ODB ECO_OUTPUT_ODB ECO_SDC ECO_SETUP
                    ECO_MAX_TRANSITION ECO_HOLD_BUFFERS ECO_STEP ECO_SLEW_MARGIN,$(name)="$($(name))")
 
 eco: route
-	$(call flow_stage,10_eco,$(FLOW_BUILD)/10_route.odb flow/eco.tcl flow/fillers.tcl flow/timing.tcl $(FLOW_SDC), \
+	$(call flow_stage,10_eco,$(FLOW_BUILD)/10_route.odb flow/eco.tcl flow/port_clocks.tcl flow/fillers.tcl flow/timing.tcl $(FLOW_SDC), \
 	    $(FLOW_ENV) $(FLOW_ECO_VARS) openroad -exit -no_init -threads $(FLOW_ECO_THREADS) flow/eco.tcl, \
 	    $(FLOW_ECO_VARS))
 

@@ -267,10 +267,12 @@ if {$untraced} {
 # Port registers
 # ------------------------------------------------------------------------------
 
+# The scan ports count too: sign-off holds the registers at scan_in and
+# scan_out to its port skew bound in func, where they have a port budget
 set inputs  [get_ports -filter "direction == input" \
-    {axi_rd_* axi_wr_* det_* reg_req reg_we reg_addr[*] reg_wdata[*]}]
+    {axi_rd_* axi_wr_* det_* reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[*]}]
 set outputs [get_ports -filter "direction == output" \
-    {axi_rd_* axi_wr_* det_* reg_ack reg_rdata[*] reg_irq}]
+    {axi_rd_* axi_wr_* det_* reg_ack reg_rdata[*] reg_irq scan_out[*]}]
 
 set port_pins {}
 foreach pin [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] {
