@@ -57,10 +57,9 @@ y = 20, 60 and 100 um, each row carrying both rails alternately every 20 um
 along x (35 VDD and 34 VSS bumps), each bump feeding the M9 straps under its
 pad, and with each SRAM taken at 3 mW. A chip lattice that is coarser than
 this, or that feeds the straps from fewer points, must be analysed again at
-the chip level, because the worst drop sits at the SRAM row. Run r10 read
-1.35% on VSS and 4.07% on VDD, the latter in the first row of cells above
-the SRAM row, from a grid fault that the flow now fixes and that has not yet
-been analysed again.
+the chip level, because the worst drop sits at the SRAM row. Run r11 read
+1.28% on VDD and 1.34% on VSS, each at the SRAM row, against the limit of
+2%. The SRAM's share of the current (3 mW each) is an estimate.
 
 3 Clocks
 ========

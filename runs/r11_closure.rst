@@ -93,4 +93,68 @@ counted by threshold voltage.
 Sign-off
 ========
 
-To be filled from the sign-off run.
+``signoff run signoff/adonara_fed.toml -j 8 --record`` on the final database
+(run 1, 78 min, started with the pending rows of r10) read:
+
+.. code-block:: text
+
+   SIGNOFF FAIL adonara_fed (not signed off): 26 passed; failed: ir, electrical, record; open: clocks
+   FAIL  ir           fail pending/*: nothing fails under the pending row adonara_fed:ir: remove the row
+   FAIL  electrical   fail pending/*: nothing fails under the pending row adonara_fed:electrical: remove the row
+   OPEN  clocks       fail port_skew/func/SS/core_clk: 0.068947 ns (at most 0.04545),
+                      conductance/lane[0].datapath/dx_rows[33]$_DFF_P_/CLK at 0.6623, mean 0.5934;
+                      2 of 800 port registers over
+   FAIL  record       fail pending/*: nothing fails under the pending row adonara_fed:record: remove the row
+
+So ir, electrical and record pass on their figures and failed only on
+their stale pending rows, which were then removed, and a second run with
+``-j 6 --record`` (run 2) was started on the same database. The figures:
+
+================================= ==========================================
+Figure                            Run r11
+================================= ==========================================
+Setup, worst                      +4.3 ps at SS in func (``det_ready`` to
+                                  ``writer/det_data[20]``)
+Hold, worst                       +1.0 ps at FF in func
+Max transition                    0 pins over; worst 135.5 ps at SS
+Register clock pin slew at TT     0 of 19,134 over 60 ps; worst 53.3 ps
+Static drop                       VDD 1.283%, VSS 1.345% (limit 2%)
+Power (workload, SS)              132.1 mW
+Cell area                         22,862 um2
+Wire length                       1.058 m
+================================= ==========================================
+
+The grid fix holds: the VDD drop of the first row above the SRAMs is gone,
+and both rails sit where the bump trials on r08 put them (1.29% and 1.33%).
+
+The one failing item is the port skew of two registers in func: the first
+registers of scan chains 2 and 3 (``scan_in[2]`` and ``scan_in[3]``), which
+are ``dx_rows`` registers of conductance lane 0, behind that lane's clock
+gate, and arrive 68.9 ps after the mean at SS (57.3 at TT, 50.7 at FF)
+against 5% of the period. The own clock report did not count the scan
+ports, so it passed; it now does (commit d68a4b1) and fails this database
+with four registers over 30 ps at SS (68.9, 68.3, 41.1 and 37.2 ps).
+
+A move of each late port register to a nearer leaf of the same gate was
+tried on this database without routing (``flow/port_clocks.tcl``, now a step
+of the ECO stage): the two ungated ones came to within 3 ps of the mean, but
+the lane 0 gate's earliest leaf is itself 44 ps late (derated), so its two
+registers only reach that, just under sign-off's 45.45 ps and over the
+specification's 30 ps. The cause is in the tree stage: its gate balance
+(``reports/8_gate_balance.txt``) found lane 0's gated branch 45.1 ps later
+than the ungated registers already on placement estimates, and it only adds
+delay ahead of early gates, so a late branch stays late (writer's gate was
+20.9 ps late, lane 3's 15.5 ps). The fix that follows is to feed a late
+gate from a higher level of the tree, so that its branch loses a level, and
+to start no scan chain on a gated register (review row 9); neither is
+written yet, and each reruns the flow from the tree or the scan stage.
+
+Own reports
+===========
+
+On the final database: the clock report passed at SS, TT and FF in every
+mode as it stood when run (without the scan ports), the area report passed,
+and the scan shift through all sixteen chains and its self-test passed. The
+hand-off views were rebuilt from this database (``make handoff``): every
+view read back, and every model arc within 6.0 ps of flat timing (SS), 3.9
+ps (TT) and 2.6 ps (FF).

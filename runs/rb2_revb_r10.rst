@@ -89,3 +89,22 @@ the r11 tree reads 70.0 ps at SS and 56.4 ps at FF on its final database.
 The setup shift of the reroute (-21 ps against a repair that reached only
 +9.2 ps) is the second cause; routing only the changed nets would keep the
 rest of the wires, and was not tried again here.
+
+Repair on r11
+=============
+
+The same ECO, stopped ahead of detailed routing (``ECO_STEP=repair``, 4
+threads, with the flow of commit 3c0545f, whose slew margin is 30%), was run
+by hand on a copy of run r11's final database:
+
+.. code-block:: text
+
+                                         setup ps  endpoints    hold ps  endpoints  slew pins slew slack
+    routed, extracted                         3.1          0       -4.0          1       3245      -35.5
+    repaired, extracted + Steiner            25.0          0       10.0          0          0       23.8
+
+On r11's tree 3,245 pins were over 100 ps before the repair (7,733 on
+r10), and the repair reached its full 25 ps of setup margin, with 9,818
+buffers on 4,396 nets, 2,381 resized cells and 1,337 hold buffers. It was not
+routed, so the move count and the routed slack of revision B on r11 are not
+known.

@@ -15,52 +15,68 @@ register, are in `doc/`.
 
 ## Status
 
-Revision A is not signed off. Its closure run r10 (frozen RTL of commit
-73c7ae1, flow of commit 6c7137a with the ECO stage of commit 6f79ae9) went
-from synthesis through global routing, detailed routing, the post-route ECO
-and the whole sign-off (`signoff run signoff/adonara_fed.toml`, every group,
-modes func, capture and shift at SS, TT and FF). Setup and hold pass in
-every mode and corner, and 25 checks pass, rtl, drc, lvs, gate-level
-simulation and crossings among them. The slack check failed only on its
-pending row, since removed, and the record check waits for a passing run.
-Three misses remain, each listed in `signoff/pending` with its figure and
-cause: one pin 0.2 ps over the slew limit, a VDD drop of 4.07% in the first row above the
-SRAM row, and the clock tree (43 register clock pins over 60 ps at TT, port
-registers up to 35.2 ps from the mean at SS). The grid fix for the drop
-(commit 737a0ef) has not been run yet. Main's flow has changed since r10 only
-by that fix and by sharing the filler and final scripts with revision B, and
-its next run rebuilds from the power grid. Revision B is scripted and not run. The
-hand-off views of revision A are built from r10 and pass their read-back.
+Revision A: not signed off. One item of one check fails: sign-off's port
+skew bound (5% of the period) on the first registers of scan chains 2 and 3,
+which sit behind the clock gate of conductance lane 0 and arrive 68.9 ps
+after the mean at SS. Every other check passes on run r11, the drop, slew,
+clock slew, setup and hold among them.
 
-The table gives the targets of the statement of work against run r10 and the
-project's own reports on the same database.
+Run r11 (frozen RTL of commit 73c7ae1, flow of commit 3c0545f) rebuilt
+revision A from the floorplan with two fixes against the misses of run
+r10: the power grid without the SRAM grid's vertical halo, and a deeper
+clock tree whose leaf buffers stop at `BUFx12`, with slow clock buffers
+upsized on the extracted tree in the post-route ECO. The sign-off run is
+`signoff run signoff/adonara_fed.toml --record` on its final database
+(every group, modes func, capture and shift at SS, TT and FF), and the
+project's own reports ran on the same database. Its figures are written to
+`runs/signoff.csv`. The record of the run is `runs/r11_closure.rst`.
 
-| Target | Specification | Measured (run r10) | State |
+Revision B is not signed off. Its ECO ran on r10's database (run rb2): it
+kept every frozen item and moved 708 instances against a limit of 3,322,
+but missed setup by 15.1 ps at SS after its full reroute, and r10's tree,
+which revision B may not change, has 17 clock pins over 100 ps at SS. It
+has not yet run on r11, whose tree reads 70.0 ps at SS. Release 1.0 is not
+made, and `make signoff` has not been run as one command from an empty
+build folder.
+
+The table gives the targets of the statement of work against run r11 and
+the project's own reports on the same database.
+
+| Target | Specification | Measured (run r11) | State |
 | --- | --- | --- | --- |
-| Setup on core_clk, SS, 5% OCV, 30 ps uncertainty | met | +1.4 ps worst at SS; met in every mode and corner | met |
-| Hold, FF and SS, 5 ps uncertainty | met | +3.7 ps worst; met in every mode and corner | met |
-| Max transition | 150 ps | 1 pin over at SS: `loader/_6878_/A` at 150.2 ps | missed by 0.2 ps |
-| Static IR drop | 2% per rail | VSS 1.35% at the SRAMs; VDD 4.07% in the first row above SRAMs L1-L2 (2.11 to 4.07% from x = 330 to 390 um), elsewhere under 1.5% | VDD missed, grid fixed in 737a0ef, not rerun |
+| Setup on core_clk, SS, 5% OCV, 30 ps uncertainty | met | +4.3 ps worst at SS (`det_ready` to `writer/det_data[20]`); met in every mode and corner | met |
+| Hold, FF and SS, 5 ps uncertainty | met | +1.0 ps worst at FF; met in every mode and corner | met |
+| Max transition | 150 ps | no pin over in any mode or corner; worst 135.5 ps at SS | met |
+| Static IR drop | 2% per rail | VDD 1.283%, VSS 1.345%, each at the SRAM row | met |
 | Sustained cycles per tile pass (`FIGURE tile_level_cycles`) | at most 4,200 | 3,912 (workload run, 12 passes, 2 levels) | met |
 | Substep cycles at 6, 8 and 10 lanes | 4,096/N + 90 | 709, 535, 431 against 772, 602, 499 | met |
-| Standard cells | about 150,000, corrected from the estimate of about 50,000 | 148,452 synthesized, 172,200 after tree, repair, ties and ECO | met, see below |
+| Standard cells | about 150,000, corrected from the estimate of about 50,000 | 148,452 synthesized, 169,504 after tree, repair, ties and ECO (area report) | met, see below |
 | SRAMs | fourteen 256x64 | fourteen `fakeram_256x64`, seven facing pairs on the south edge | met |
-| Outline and utilization | 4:1 die, 52% at start | 482.76 x 120.69 um die (4:1, `die_area_um2` 58,264.3); 51.90% at start, 58.77% routed (70% allowed) | met |
-| Scan chains | 16, none mixing clocks | 14 of 1,270 and 1 of 1,271 core_clk flops, 1 of 83 reg_clk flops; the shift check passes on the routed netlist | met |
-| SLVT share | at most 25% of cells | 20.26% | met |
-| Hold buffers | under 10% of cell area | 3.28% of cell area (10,295 buffers) | met |
-| Clock pin slew at TT | at most 60 ps | 43 register clock pins over at sign-off, worst 79.4 ps in a bank slice; 196 network pins over in the own report, worst 110.7 ps at leaf buffer inputs | missed (r08: 8 pins, 74.2 ps) |
-| Port registers against the mean arrival | within 30 ps at every corner | 51 `det_data` registers up to 35.2 ps at SS, 32 up to 32.1 ps at TT, 8 up to 30.2 ps at FF (own report) | missed |
-| Clock insertion and skew at SS | reduced from r08's 517 ps and 97.8 ps | 499 ps mean insertion, 117.7 ps skew | skew missed |
+| Outline and utilization | 4:1 die, 52% at start | 482.76 x 120.69 um die (4:1, `die_area_um2` 58,264.3); 51.90% at start, 58.72% routed (70% allowed) | met |
+| Scan chains | 16, none mixing clocks | 14 of 1,270 and 1 of 1,271 core_clk flops, 1 of 83 reg_clk flops; the shift check and its self-test pass on the routed netlist | met |
+| SLVT share | at most 25% of cells | 20.49% | met |
+| Hold buffers | under 10% of cell area | 2.65% of cell area | met |
+| Clock pin slew at TT | at most 60 ps | sign-off: 0 of 19,134 register clock pins over, worst 53.3 ps; own report: no network pin over, worst 58.1 ps at a leaf buffer input (70.0 ps at SS, 56.4 at FF) | met |
+| Port registers against the mean arrival | within 30 ps at every corner | 4 of 876 over at SS (own report, scan ports counted): the two scan-in registers of conductance lane 0 at 68.9 and 68.3 ps, which fail sign-off's 45.45 ps too, and two at 41.1 and 37.2 ps; every data-port register within 25.9 ps at SS, 18.8 at TT, 17.3 at FF | missed |
+| Clock insertion and skew at SS | reduced from r08's 517 ps and 97.8 ps | 593.4 ps mean insertion, 105.1 ps skew (r10: 499 and 117.7) | missed, see below |
 | Detailed routing, DRC, LVS | clean | 0 router violations after the ECO; sign-off drc and lvs pass | met |
 | Equivalence, rtl, crossings, gate-level simulation | pass | all four pass | met |
-| Full sign-off in func, capture and shift | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack failed only on its pending row (removed), record on r08's recorded figures; electrical, ir and clocks open as listed | open |
-| Revision B ECO | hold 10 ps, transition 100 ps | scripted (`make signoff-revb`), not run | open |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | built from r10 by `make handoff`, every view read back, every model arc within 10 ps of flat timing | met for revision A |
+| Full sign-off in func, capture and shift | SIGNOFF PASS | SIGNOFF_FIG | SIGNOFF_STATE |
+| Revision B ECO | hold 10 ps, transition 100 ps | run on r10 only (run rb2): frozen items kept, 708 moved of 3,322 allowed, setup -15.1 ps at SS, 17 clock pins over 100 ps at SS | open |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | built from r11 by `make handoff`, every view read back, every model arc within 6 ps of flat timing | met for revision A |
+
+The clock tree meets the slew bounds, but not the aim of less insertion
+and skew than r08: holding 60 ps at TT took clusters of 16
+and `BUFx12` leaves, one level deeper than r10's tree, whose larger leaf
+buffers loaded their branch nets past the slew limit. Three trees were
+routed (r08, r10, r11) and eleven variants compared at placement (run r09,
+v0 to v8 and w1 to w3); the best skew at SS is r08's 97.8 ps, which
+missed the slew bar, and r11's is the best that meets it. The item stays in `signoff/pending` as
+`clock_skew`.
 
 The testbench's twelve runs pass, they cover 99.8% of the RTL's lines and
 99.6% of its branches (the coverage check, part of CI), and the mutant check
-passes with seven survivors, as the check lists them in run r10: the reset of
+passes with seven survivors, as the check lists them in runs r10 and r11: the reset of
 the loader's read-response register held off, one tile's term left out of
 the crossbar's bank-conflict flag, a clock gate's test enable inverted, a bit
 of the update engine's conductance offset inverted, a bit of the conductance
@@ -101,13 +117,18 @@ of the three modes with the crossing entries, the flow from synthesis to a
 routed GDS with its post-route ECO stage, the scan shift check, the
 clock-tree and area reports, the bump plan of the drop analysis, the
 hand-off views of revision A, the integration notes (`doc/integration.rst`),
-and the closure run r10 with its records (runs r09 and r10).
+the closure runs r10 and r11 with their records, and the revision B ECO
+script with its own checks, run once on r10 (run rb2).
 
-Open, each in `signoff/pending`: the 0.2 ps slew miss, the VDD drop in the
-first row over the SRAMs (fixed in the flow, not rerun), the clock tree
-(TT slew at the branch and leaf buffers, port registers at SS, skew), and
-revision B, which is scripted (`make signoff-revb`) but not run. `make
-signoff` has not been run as one command from an empty build folder.
+Open: the port skew of the two scan-in registers behind conductance lane
+0's clock gate (`adonara_fed:clocks`) and the own report's four port
+registers over 30 ps (`port_register_skew`): the ECO now moves late port
+registers to a nearer leaf of their gate, which was tried on r11 without
+routing, but lane 0's whole gated branch was 45 ps late from the tree
+stage, whose gate balance only delays early branches; the clock tree's insertion and skew against r08's
+(`clock_skew` in `signoff/pending`), revision B, which missed setup and
+slew on r10 and has not run on r11 (`revision_b`), `make signoff` as one
+command from an empty build folder, and Release 1.0.
 
 ## Building and testing
 
@@ -144,11 +165,15 @@ post-route ECO stage, the final database and GDS, the whole `signoff run`,
 the clock report at SS, TT and FF in every mode, the area report, the scan
 shift check on the routed netlist, the four-state run, and revision B (below).
 A failing step does not stop the others. It is not part of CI, because the
-flow to GDS and the sign-off run take about four hours together. For run r10
-its revision A steps were run from one build folder as `make place`, `make
-grt`, `make route`, `make final` and then `make signoff-run`, `clock-final`,
-`area-final`, `scan-check` and `scan-check-selftest` side by side; `make
-signoff` has not been run as one command, and revision B has not been run.
+flow to GDS and the sign-off run take about four hours together. For run
+r11 its revision A steps were run from one build folder (synthesis kept
+from r10) as `make grt` and `make gds`, then `make gds power-sources
+picture-final` with `signoff run signoff/adonara_fed.toml --record`, and
+`clock-final`, `area-final`, `scan-check`, `scan-check-selftest` and `make
+handoff` beside it; `make signoff` has not been run as one command. Stage
+times of r11 on 8 threads (12 for detailed routing and the ECO): power grid
+1.5 min, placement 6.4, clock tree 9.3, global routing 28.5, detailed
+routing 41, ECO 45, final 3.
 
 Revision B is a timing ECO on revision A's routed database, which is left
 unchanged. `make signoff-revb` copies that database into
@@ -159,11 +184,12 @@ signoff/adonara_fed_revb.toml`. Its own checks follow: the SRAMs, every
 supply shape and the order of every scan chain against revision A
 (`flow/check_frozen.py`, with a selftest on three altered copies), the
 instances added, resized and moved against the limit of 3,322 (2% of the
-166,131 instances of run r08; run r10 has more, so the limit errs low), the clock report with a 100 ps slew limit at
+166,131 instances of run r08; later runs have more, so the limit errs low), the clock report with a 100 ps slew limit at
 SS and FF, the area report with the hold buffers of both revisions, the scan
 shift check and the four-state run. `make signoff` runs it as its last step.
-It has been tried on r08's database (repair only, runs/rb1_revb_eco_trial.rst)
-and has not been run on r10.
+It was tried on r08's database (repair only, run rb1) and run in full on
+r10's final database (run rb2, `runs/rb2_revb_r10.rst`), with revision A's
+stages held as built (`make -o final`).
 
 | Target | What it does |
 | --- | --- |
