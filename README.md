@@ -61,7 +61,7 @@ the project's own reports on the same database.
 | Clock insertion and skew at SS | reduced from r08's 517 ps and 97.8 ps | 593.4 ps mean insertion, 105.1 ps skew (r10: 499 and 117.7) | missed, see below |
 | Detailed routing, DRC, LVS | clean | 0 router violations after the ECO; sign-off drc and lvs pass | met |
 | Equivalence, rtl, crossings, gate-level simulation | pass | all four pass | met |
-| Full sign-off in func, capture and shift | SIGNOFF PASS | SIGNOFF_FIG | SIGNOFF_STATE |
+| Full sign-off in func, capture and shift | SIGNOFF PASS | SIGNOFF FAIL: every check passes but clocks, which fails on the port skew of the two scan-in registers of conductance lane 0 (the first run also failed ir, electrical and record, only on pending rows that r11 had cleared) | open |
 | Revision B ECO | hold 10 ps, transition 100 ps | run on r10 only (run rb2): frozen items kept, 708 moved of 3,322 allowed, setup -15.1 ps at SS, 17 clock pins over 100 ps at SS | open |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | built from r11 by `make handoff`, every view read back, every model arc within 6 ps of flat timing | met for revision A |
 
