@@ -108,7 +108,15 @@ Sign-off
 
 So ir, electrical and record pass on their figures and failed only on
 their stale pending rows, which were then removed, and a second run with
-``-j 6 --record`` (run 2) was started on the same database. The figures:
+``-j 6 --record`` (run 2, 90 min beside the first run and CI) was made on
+the same database:
+
+.. code-block:: text
+
+   SIGNOFF FAIL adonara_fed (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, levels, faults, record
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+
+Both runs give the same figures:
 
 ================================= ==========================================
 Figure                            Run r11

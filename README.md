@@ -27,9 +27,11 @@ r10: the power grid without the SRAM grid's vertical halo, and a deeper
 clock tree whose leaf buffers stop at `BUFx12`, with slow clock buffers
 upsized on the extracted tree in the post-route ECO. The sign-off run is
 `signoff run signoff/adonara_fed.toml --record` on its final database
-(every group, modes func, capture and shift at SS, TT and FF), and the
-project's own reports ran on the same database. Its figures are written to
-`runs/signoff.csv`. The record of the run is `runs/r11_closure.rst`.
+(every group, modes func, capture and shift at SS, TT and FF), run twice,
+since the first run also failed ir, electrical and record only on pending
+rows that r11 had cleared; the second read SIGNOFF FAIL with 28 checks
+passed and clocks failed. The project's own reports ran on the same
+database. Its figures are written to `runs/signoff.csv`. The record of the run is `runs/r11_closure.rst`.
 
 Revision B is not signed off. Its ECO ran on r10's database (run rb2): it
 kept every frozen item and moved 708 instances against a limit of 3,322,
@@ -61,7 +63,7 @@ the project's own reports on the same database.
 | Clock insertion and skew at SS | reduced from r08's 517 ps and 97.8 ps | 593.4 ps mean insertion, 105.1 ps skew (r10: 499 and 117.7) | missed, see below |
 | Detailed routing, DRC, LVS | clean | 0 router violations after the ECO; sign-off drc and lvs pass | met |
 | Equivalence, rtl, crossings, gate-level simulation | pass | all four pass | met |
-| Full sign-off in func, capture and shift | SIGNOFF PASS | SIGNOFF FAIL: every check passes but clocks, which fails on the port skew of the two scan-in registers of conductance lane 0 (the first run also failed ir, electrical and record, only on pending rows that r11 had cleared) | open |
+| Full sign-off in func, capture and shift | SIGNOFF PASS | SIGNOFF FAIL (run 2 of r11): 28 checks pass; clocks fails on the port skew of the two scan-in registers of conductance lane 0; record wrote its 14 figures | open |
 | Revision B ECO | hold 10 ps, transition 100 ps | run on r10 only (run rb2): frozen items kept, 708 moved of 3,322 allowed, setup -15.1 ps at SS, 17 clock pins over 100 ps at SS | open |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | built from r11 by `make handoff`, every view read back, every model arc within 6 ps of flat timing | met for revision A |
 
