@@ -42,6 +42,7 @@ r11   3c0545f  clock tree   +1.84     0           +3.00  --        --     148,45
 r11   3c0545f  global route +2.09     0           +0.09  0         --     148,452      32,413
 r11   3c0545f  routed       -21.2     --          -14.7  0         0      148,452      --
 r11   3c0545f  ECO routed   +3.1      0           +1.0   0         0      148,452      32,817
+r11   3c0545f  sign-off     +4.27     --          +1.04  --        0      148,452      32,817
 rb2   77fe004  B ECO on r10 -12.2     --          +3.2   --        0      148,452      33,732
 ===== ======== ============ ========= =========== ====== ========= ====== ============ ==========
 
@@ -49,7 +50,8 @@ The r10 sign-off row passes setup and hold in every mode and corner; its
 figures are in ``r10_closure.rst``. Run rb1 is the revision B repair on r08's database, with 10 ps of hold
 uncertainty and Steiner estimates for the changed nets. Run r11 rebuilt
 revision A with the grid fix and the deeper clock tree
-(``r11_closure.rst``), and run rb2 is the whole revision B ECO on r10's
+(``r11_closure.rst``; its sign-off row fails only the clocks check, on two
+scan-in registers), and run rb2 is the whole revision B ECO on r10's
 final database with 10 ps of hold uncertainty and 100 ps of max transition
 (``rb2_revb_r10.rst``).
 
@@ -57,5 +59,5 @@ Cells are those of the synthesized netlist. Area is the design area that
 OpenROAD reports after placement (cells, taps and macros), or the synthesized
 area with macros for r01.
 
-``signoff.csv`` holds the sign-off figures of run r08 as ``signoff run
+``signoff.csv`` holds the sign-off figures of run r11 as ``signoff run
 --record`` wrote them. The sign-off ``record`` check holds later runs to it.
