@@ -31,7 +31,11 @@ upsized on the extracted tree in the post-route ECO. The sign-off run is
 since the first run also failed ir, electrical and record only on pending
 rows that r11 had cleared; the second read SIGNOFF FAIL with 28 checks
 passed and clocks failed. The project's own reports ran on the same
-database. Its figures are written to `runs/signoff.csv`. The record of the run is `runs/r11_closure.rst`.
+database. Its figures are written to `runs/signoff.csv`. The record of
+the run is `runs/r11_closure.rst`. Main's flow is ahead of r11 by commit
+d68a4b1: the clock report counts the scan ports (and fails r11 on four
+port registers), and the ECO stage moves late port registers to a nearer
+leaf, so the next `make` reruns from the ECO stage.
 
 Revision B is not signed off. Its ECO ran on r10's database (run rb2): it
 kept every frozen item and moved 708 instances against a limit of 3,322,
