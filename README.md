@@ -153,17 +153,17 @@ passed, failed and skipped steps, and it fails if any step failed or was
 skipped. `make ci` runs the same steps one after another.
 
 The flow lane sets the run time. The table gives a run of `.ci/run` from a
-clean clone of commit ba44a68 with `FLOW_THREADS=8` and `JOBS=6` on an
+clean clone of commit fdfb43f with `FLOW_THREADS=8` and `JOBS=6` on an
 otherwise idle machine.
 
 | Step | Time (s) |
 | --- | --- |
-| `place` (synthesis to placement and its checks) | 797 |
-| `check-floorplan`, `check-floorplan-selftest`, `vt-report` | 14 |
-| `early` | 182 |
-| `bench`, beside the flow lane | 343 |
-| quick checks, side by side (the lane test the longest) | 81 |
-| whole run | 993 |
+| `place` (synthesis to placement and its checks) | 791 |
+| `check-floorplan`, `check-floorplan-selftest`, `vt-report` | 16 |
+| `early` | 188 |
+| `bench`, beside the flow lane | 320 |
+| quick checks, side by side (the lane test the longest) | 60 |
+| whole run | 995 |
 
 `make signoff` builds everything else from the checkout and runs every check
 of both revisions: the clock tree, global and detailed routing, the
