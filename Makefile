@@ -63,21 +63,82 @@ check-floorplan-selftest: floorplan
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Every result from the checkout to GDS, the sign-off run and the checks that
-# signoff does not make. A failing step does not stop the others.
-SIGNOFF_STEPS := signoff-run clock-final area-final scan-check scan-check-selftest xprop xprop-selftest \
-                 signoff-revb
+# Every result from the checkout to GDS for both revisions, their sign-off
+# runs, the checks that signoff does not make and the hand-off views, in four
+# phases. The branches of a phase run side by side, and the steps of a branch
+# one after the other. Revision B's ECO holds about 32 GB while it routes and
+# a sign-off run about 28 GB (run r12), so the two never share a phase; own
+# checks and views take a few GB each. A failing step does not stop the
+# others, but a step whose layout failed to build is not run, and counts as
+# failed. Each step's output goes to build/logs/signoff/STEP.log.
+SIGNOFF_LAYOUT_A := gds power-sources picture-final
+SIGNOFF_LAYOUT_B := revb-gds
+SIGNOFF_OWN_A    := clock-final area-final scan-check scan-check-selftest handoff-a
+SIGNOFF_OWN_B    := revb-frozen revb-frozen-selftest revb-changes revb-clock revb-area revb-scan-check handoff-b
+SIGNOFF_RTL      := xprop xprop-selftest
+SIGNOFF_RUN_A    := signoff-run
+SIGNOFF_RUN_B    := revb-signoff-run
+SIGNOFF_LOGS     := build/logs/signoff
+
+# Extra options of both sign-off runs, for example --record or --release
+SIGNOFF_FLAGS    ?=
+
+# $(1) steps, run in order; a failure is written to $(SIGNOFF_LOGS)/failed
+define signoff_branch
+for step in $(1); do \
+    start=$$(date +%s); \
+    if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+        echo "signoff: $$step passed in $$(( $$(date +%s) - start )) s"; \
+    else \
+        echo "signoff: $$step FAILED in $$(( $$(date +%s) - start )) s, log in $(SIGNOFF_LOGS)/$$step.log"; \
+        echo $$step >> $(SIGNOFF_LOGS)/failed; \
+    fi; \
+done
+endef
+
+# True if one of the steps $(1) failed
+signoff_failed = grep -qxF $(foreach step,$(1),-e $(step)) $(SIGNOFF_LOGS)/failed
+
+# $(1) steps that need a layout that failed: each counts as failed
+define signoff_skip
+for step in $(1); do \
+    echo "signoff: $$step not run, its layout failed"; echo $$step >> $(SIGNOFF_LOGS)/failed; \
+done
+endef
 
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); : > $(SIGNOFF_LOGS)/failed; \
+	echo "signoff: phase 1, revision A to GDS, and the four-state runs"; \
+	( $(call signoff_branch,$(SIGNOFF_LAYOUT_A)) ) & \
+	( $(call signoff_branch,$(SIGNOFF_RTL)) ) & \
+	wait; \
+	if $(call signoff_failed,$(SIGNOFF_LAYOUT_A)); then \
+	    $(call signoff_skip,$(SIGNOFF_LAYOUT_B) $(SIGNOFF_OWN_A) $(SIGNOFF_RUN_A) $(SIGNOFF_OWN_B) $(SIGNOFF_RUN_B)); \
+	else \
+	    echo "signoff: phase 2, revision B's ECO beside revision A's own checks and views"; \
+	    ( $(call signoff_branch,$(SIGNOFF_LAYOUT_B)) ) & \
+	    ( $(call signoff_branch,$(SIGNOFF_OWN_A)) ) & \
+	    wait; \
+	    if $(call signoff_failed,$(SIGNOFF_LAYOUT_B)); then \
+	        echo "signoff: phase 3, revision A's sign-off run"; \
+	        $(call signoff_branch,$(SIGNOFF_RUN_A)); \
+	        $(call signoff_skip,$(SIGNOFF_OWN_B) $(SIGNOFF_RUN_B)); \
+	    else \
+	        echo "signoff: phase 3, revision A's sign-off run beside revision B's own checks and views"; \
+	        ( $(call signoff_branch,$(SIGNOFF_RUN_A)) ) & \
+	        ( $(call signoff_branch,$(SIGNOFF_OWN_B)) ) & \
+	        wait; \
+	        echo "signoff: phase 4, revision B's sign-off run"; \
+	        $(call signoff_branch,$(SIGNOFF_RUN_B)); \
+	    fi; \
+	fi; \
+	if grep -q . $(SIGNOFF_LOGS)/failed; then \
+	    echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed)"; exit 1; \
+	fi; \
 	echo "signoff: every step passed"
 
 signoff-run: gds power-sources picture-final
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/full
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full
 
 # Clock tree at SS, TT and FF in every mode, and the area shares, on the final layout
 FINAL_REPORTS := REPORT_ODB=build/adonara_fed/11_final.odb REPORT_SPEF=build/adonara_fed/11_final.spef

@@ -3,9 +3,10 @@
 # Hand-off views of the routed block and their checks
 # ==============================================================================
 
-# A revision is built from its own database and SDC, for example
-#   make handoff HANDOFF_REVISION=b HANDOFF_ODB=... HANDOFF_SDC=...
-# The netlist, SPEF, GDS and DEF default to the flow's final files.
+# make handoff builds revision A's views in build/handoff/a and revision B's
+# in build/handoff/b. make handoff-revision builds one, from the database and
+# SDC that the HANDOFF_* settings name; they default to revision A's final
+# files.
 HANDOFF_REVISION ?= a
 HANDOFF_ODB      ?= $(FLOW_BUILD)/11_final.odb
 HANDOFF_NETLIST  ?= $(FLOW_BUILD)/11_final.v
@@ -40,7 +41,7 @@ HANDOFF_CHECKS   := $(HANDOFF_DIR)/check/lef.txt $(HANDOFF_DIR)/check/gds.txt \
                         $(HANDOFF_DIR)/check/model_$(corner).txt) \
                     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/check/sdc_$(mode).txt)
 
-.PHONY: handoff handoff-views handoff-selftest
+.PHONY: handoff handoff-a handoff-b handoff-revision handoff-views handoff-selftest
 
 # A session that stops part way must leave no view behind
 .DELETE_ON_ERROR:
@@ -136,7 +137,20 @@ $(HANDOFF_DIR)/check/sdc_%.txt: $(HANDOFF_DIR)/adonara_fed_%.sdc $(HANDOFF_DIR)/
 	    $(HANDOFF_ENV) LIB_CORNERS=TT HANDOFF_CHECK=sdc HANDOFF_MODE=$* HANDOFF_MODE_SDC=$< \
 	    HANDOFF_RESULT=$@ $(HANDOFF_STA) flow/handoff_check.tcl && test -s $@)
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_DIR)/selftest/selftest.txt flow/handoff_report.py
+# Both revisions, each from its own final database and SDC, in a make of its
+# own so that each takes its own HANDOFF_* settings
+handoff: handoff-a handoff-b
+
+handoff-a: gds
+	$(MAKE) --no-print-directory handoff-revision HANDOFF_REVISION=a
+
+handoff-b: revb-gds
+	$(MAKE) --no-print-directory handoff-revision HANDOFF_REVISION=b \
+	    HANDOFF_ODB=$(REVB_BUILD)/11_final.odb HANDOFF_NETLIST=$(REVB_BUILD)/11_final.v \
+	    HANDOFF_SPEF=$(REVB_BUILD)/11_final.spef HANDOFF_GDS=$(REVB_BUILD)/11_final.gds \
+	    HANDOFF_DEF=$(REVB_BUILD)/11_final.def HANDOFF_SDC=$(REVB_SDC)
+
+handoff-revision: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_DIR)/selftest/selftest.txt flow/handoff_report.py
 	$(PYTHON) flow/handoff_report.py --dir $(HANDOFF_DIR) --revision $(HANDOFF_REVISION) \
 	    --tolerance-ps $(HANDOFF_TOLERANCE_PS) --odb $(abspath $(HANDOFF_ODB)) --sdc $(abspath $(HANDOFF_SDC))
 

@@ -76,7 +76,7 @@ revb-gds: revb-final
 # ------------------------------------------------------------------------------
 
 revb-signoff-run: revb-gds power-sources
-	$(SIGNOFF) run $(REVB_CONFIG) -j $(JOBS) --out build/signoff/revb
+	$(SIGNOFF) run $(REVB_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/revb
 
 # Macros, supply shapes and scan chains, which [frozen] cannot name
 revb-frozen: revb-final
@@ -115,7 +115,7 @@ revb-scan-check: revb-final
 # ------------------------------------------------------------------------------
 
 # The four-state run reads the RTL, which revision B leaves as it is
-REVB_SIGNOFF_STEPS := $(REVB_CHECKS) xprop
+REVB_SIGNOFF_STEPS := $(REVB_CHECKS) handoff-b xprop
 
 signoff-revb:
 	@failed=""; \
