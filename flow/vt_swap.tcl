@@ -102,13 +102,61 @@ for {set pass 0} {$pass < 100 && [sta::worst_slack -max] < $target} {incr pass} 
 }
 lappend rows [list "swapped, estimated" [dict size $swapped] {*}[figures]]
 
+# A hold miss that the reroute left is mended the other way: the cells of
+# the worst hold path, launch clock and registers aside, take the next
+# slower flavour (SL to L, L to R), one at a time, and a swap that takes
+# setup below zero (or below where it was) is undone. On run r13 the ECO's
+# reroute left one endpoint 4.8 ps short of hold at FF.
+proc slower {master} {
+    if {[regsub {_ASAP7_75t_SL$} $master _ASAP7_75t_L slower]} {
+        return $slower
+    }
+    if {[regsub {_ASAP7_75t_L$} $master _ASAP7_75t_R slower]} {
+        return $slower
+    }
+    return ""
+}
+
+set slowed {}
+set tried  {}
+for {set pass 0} {$pass < 100 && [sta::worst_slack -min] < 0} {incr pass} {
+    set path_end [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
+    set candidates {}
+    foreach pin [lreverse [[$path_end path] pins]] {
+        if {[$pin is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [clock_cell $inst]} continue
+        set name [$inst getName]
+        if {[dict exists $tried $name] || [slower [[$inst getMaster] getName]] eq ""} continue
+        dict set tried $name 1
+        lappend candidates $inst
+    }
+    if {[llength $candidates] == 0} break
+
+    foreach inst $candidates {
+        set master [[$inst getMaster] getName]
+        set setup  [sta::worst_slack -max]
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[slower $master]] 0]
+        set new_setup [sta::worst_slack -max]
+        if {$new_setup < 0 && $new_setup < $setup} {
+            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+            continue
+        }
+        dict set slowed [$inst getName] $master
+        if {[sta::worst_slack -min] >= 0} break
+    }
+}
+if {[dict size $slowed] > 0} {
+    lappend rows [list "slowed for hold, est." [dict size $slowed] {*}[figures]]
+}
+
 # The database is written ahead of the extraction, because the written
 # database lost 272,693 of its 273,667 patch rectangles when it followed
 # one (run r12), which sign-off lvs found as wires missing from the GDS.
 # The wires are unchanged, and the figures after a new extraction decide.
 write_db $build/10_vt.odb
 extract $build/10_vt.spef
-lappend rows [list "swapped, extracted" [dict size $swapped] {*}[figures]]
+lappend rows [list "swapped, extracted" [expr {[dict size $swapped] + [dict size $slowed]}] {*}[figures]]
 set swapped_total [dict size $swapped]
 
 # ------------------------------------------------------------------------------
@@ -122,6 +170,10 @@ foreach row $rows {
 }
 puts $file "cells swapped $swapped_total"
 dict for {name master} $swapped {
+    puts $file "  $name $master"
+}
+puts $file "cells slowed for hold [dict size $slowed]"
+dict for {name master} $slowed {
     puts $file "  $name $master"
 }
 close $file
