@@ -194,27 +194,20 @@ foreach gate $gates {
 # ------------------------------------------------------------------------------
 
 # Buffers can only delay a gate. A gate whose registers arrive more than
-# 15 ps after the ungated mean takes its clock from an ungated tree net that
-# is earlier by at least that much, and the buffers left without a load are
-# removed. On run r11, conductance lane 0's registers were 45 ps late, and two
-# scan chains started there. Run r12 climbed the gate's own branch two levels,
-# onto a driver 92 um away, which left 70 ps at the gate's clock pin at TT.
-# The net is now chosen among the tree buffers within the tree's 60 um wire
-# limit of the gate: the latest one that is early enough, else the earliest.
-# On r12's placement that put every gate within 15.4 ps of the ungated mean
-# (r12: -20.9 to +14.4 ps) and no gate clock pin over 37.7 ps estimated at SS
-# (r12: 57.9 ps).
-proc ungated_buffers {net} {
-    set found {}
-    foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        set inst [$load getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-            lappend found $inst
-            set found [concat $found [ungated_buffers [[$inst findITerm Y] getNet]]]
-        }
+# 15 ps after the ungated mean takes its clock from the tree net whose
+# driver is earlier by at least that much, and the buffers left without a
+# load are removed. On run r11, conductance lane 0's registers were 45 ps
+# late, and two scan chains started there.
+proc driver_output_arrival {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
     }
-    return $found
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        return ""
+    }
+    return [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
 }
 
 proc remove_unloaded_buffers {net} {
@@ -233,7 +226,6 @@ proc remove_unloaded_buffers {net} {
 estimate_parasitics -placement
 set target [mean_arrival $ungated_sinks]
 set levels {}
-set reach  [expr {60 * $dbu}]
 foreach gate $gates {
     set name [$gate getName]
     dict set levels $name 0
@@ -243,30 +235,19 @@ foreach gate $gates {
     set clock_pin   [$gate findITerm CLK]
     set old_net     [$clock_pin getNet]
     set pin_arrival [get_property [get_pins $name/CLK] arrival_max_rise]
-    lassign [$gate getLocation] gate_x gate_y
-
-    # A gate moved before may have removed buffers, so the tree is read again
-    set best  ""
-    set early ""
-    foreach buffer [ungated_buffers [[$block findBTerm core_clk] getNet]] {
-        lassign [$buffer getLocation] x y
-        if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} continue
-        set arrival [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
-        if {$pin_arrival - $arrival >= $late && ($best eq "" || $arrival > $best_arrival)} {
-            set best         $buffer
-            set best_arrival $arrival
-        }
-        if {$early eq "" || $arrival < $early_arrival} {
-            set early         $buffer
-            set early_arrival $arrival
-        }
+    set net         $old_net
+    set climbed     0
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set upper [[[$driver getInst] findITerm A] getNet]
+        set upper_arrival [driver_output_arrival $upper]
+        if {$upper_arrival eq ""} break
+        set net $upper
+        incr climbed
+        if {$pin_arrival - $upper_arrival >= $late} break
     }
-    if {$best eq ""} {
-        set best $early
-    }
-    if {$best eq ""} continue
-    set net [[$best findITerm Y] getNet]
-    if {$net eq $old_net} continue
+    if {$climbed == 0} continue
 
     $clock_pin disconnect
     $clock_pin connect $net
@@ -274,13 +255,12 @@ foreach gate $gates {
     set now_late [expr {[mean_arrival [dict get $gated_sinks $name]] - $target}]
     if {$now_late < $late} {
         remove_unloaded_buffers $old_net
-        dict set levels $name 1
+        dict set levels $name $climbed
     } else {
         $clock_pin disconnect
         $clock_pin connect $old_net
     }
-    puts [format "cts: %s %.1f ps late, onto %s from %s, %.1f ps" $name $late [$net getName] \
-        [$best getName] $now_late]
+    puts [format "cts: %s %.1f ps late, %d levels up %.1f ps" $name $late $climbed $now_late]
 }
 
 # ------------------------------------------------------------------------------
@@ -288,7 +268,7 @@ foreach gate $gates {
 # ------------------------------------------------------------------------------
 
 set balance [open $reports/8_gate_balance.txt w]
-puts $balance [format "%-44s %6s %7s %10s %10s" gate moved buffers "start ps" "end ps"]
+puts $balance [format "%-44s %6s %7s %10s %10s" gate levels buffers "start ps" "end ps"]
 
 proc delay_gate {name count} {
     global inserted
