@@ -203,3 +203,21 @@ the chip must restate the reset's bound.
 - The static drop assumes the bump lattice of section 2. No dynamic drop or
   electromigration on the chip's bumps was analysed.
 - The models are of the ``func`` mode. The test modes are timed flat only.
+
+9 Revision B
+============
+
+Revision B is a timing ECO on revision A's routed block, for 10 ps of hold
+uncertainty at SS and FF and a 100 ps max transition on every net. It keeps
+the outline, the pins and their order, the SRAMs, the power grid, the clock
+tree's cells and the scan chains, and changes only cells: on run rb3 it
+added 13,404 (hold and slew buffers), resized 2,466 and so moved 1,137,
+against a limit of 3,322. Integration therefore sees the same LEF
+abstract, the same power connection and the same clock latencies as for
+revision A; the timing models and the netlist differ. ``make handoff``
+writes its views to ``build/handoff/b``.
+
+Revision B is not signed off: on run rb3 one net keeps five pins up to
+106.0 ps at SS, and three register clock pins read 60.5 ps at TT after its
+reroute of revision A's clock nets. Its views have not been built, and no
+figure of this document is from revision B unless it says so.

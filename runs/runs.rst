@@ -50,6 +50,13 @@ r12   7dff57f  global route +7.37     0           +1.71  0         --     148,45
 r12   044754e  ECO routed   -2.5      --          +1.9   0         0      148,452      32,811
 r12   c0582c2  swap         +4.6      0           +1.9   --        0      148,452      32,811
 r12   c0582c2  sign-off     +4.60     --          +1.94  --        0      148,452      32,811
+rb3   f4d3e29  B ECO on r12 -10.8     --          +6.2   --        0      148,452      33,956
+rb3   f4d3e29  B swap       +6.5      0           +6.2   --        0      148,452      33,956
+rb3   f4d3e29  B sign-off   +8.52     --          +6.19  --        0      148,452      33,956
+r13   5479947  clock tree   +4.01     0           -6.32  --        --     148,452      32,227
+r13   5479947  global route +8.05     0           +0.36  0         --     148,452      32,359
+r13   5479947  ECO routed   -12.2     --          -4.8   0         0      148,452      32,745
+r13   5479947  swap         -0.1      --          -4.8   --        0      148,452      32,745
 ===== ======== ============ ========= =========== ====== ========= ====== ============ ==========
 
 The r10 sign-off row passes setup and hold in every mode and corner; its
@@ -61,7 +68,12 @@ scan-in registers), and run rb2 is the whole revision B ECO on r10's
 final database with 10 ps of hold uncertainty and 100 ps of max transition
 (``rb2_revb_r10.rst``). Run r12 rebuilt revision A from placement with ungated
 scan chain ends, raised late clock gates and a threshold-swap stage after
-the ECO (``r12_closure.rst``); its sign-off row reads SIGNOFF PASS.
+the ECO (``r12_closure.rst``); its sign-off row reads SIGNOFF PASS. Run
+rb3 is the revision B ECO on r12's final database (``rb3_revb_r12.rst``);
+its sign-off row is the groups frozen, slack, electrical and clocks only,
+of which electrical and clocks fail. Run r13 rebuilt revision A from r12's
+placement with a nearer clock source for late gates and stopped at the
+swap stage on setup and hold (``r13_tree_trial.rst``).
 
 Cells are those of the synthesized netlist. Area is the design area that
 OpenROAD reports after placement (cells, taps and macros), or the synthesized
