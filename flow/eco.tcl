@@ -43,9 +43,6 @@ set port_skew      [eco_setting ECO_PORT_SKEW      25]
 set port_reach     [eco_setting ECO_PORT_REACH     60]
 set port_per_leaf  [eco_setting ECO_PORT_PER_LEAF  4]
 set step           [eco_setting ECO_STEP           all]
-# 1 keeps the wires of every clock net through the reroute (revision B
-# freezes the tree); 0 routes them again with the rest
-set keep_clock     [eco_setting ECO_KEEP_CLOCK     0]
 
 set stage       [file rootname [file tail $output_odb]]
 set report_file $reports/$stage.txt
@@ -338,27 +335,14 @@ place_fillers
 # The router takes every net that has guides, and on this block it laid new
 # wires over the kept ones (over three million violations in the first pass).
 # Every signal wire is therefore destroyed, and the guides are kept, so that
-# the whole block is routed again from them. A net without guides is left as
-# it is: with ECO_KEEP_CLOCK, the clock nets keep their wires and lose their
-# guides. On run rb3 the reroute of r12's clock nets took three register
-# clock pins from at most 56.1 ps to 60.5 ps at TT.
-set kept_clock 0
+# the whole block is routed again from them.
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
-    if {$keep_clock && [$net getSigType] eq "CLOCK"} {
-        if {$wire eq "NULL"} {
-            error "eco: clock net [$net getName] has no wire to keep"
-        }
-        $net clearGuides
-        incr kept_clock
-        continue
-    }
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: clock nets kept with their wires: $kept_clock"
 
 utl::teeStringBegin
 detailed_route \
@@ -384,7 +368,6 @@ foreach {match count} [regexp -all -inline {Number of violations = (\d+)} $route
 set file [open $report_file a]
 write_figures $file "routed again, extracted" $after
 puts $file ""
-puts $file "clock nets kept with their wires $kept_clock"
 puts $file "DRC violations after detailed route $drc_count"
 puts $file ""
 utl::teeStringBegin

@@ -21,7 +21,7 @@ REVB_MOVE_LIMIT := 3322
 REVB_ECO_VARS   := ECO_INPUT_ODB=$(REVB_BUILD)/10_start.odb ECO_OUTPUT_ODB=$(REVB_BUILD)/10_eco.odb \
                    ECO_SDC=$(CURDIR)/$(REVB_SDC) ECO_STEP=all \
                    ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=10 ECO_MAX_TRANSITION=100 ECO_HOLD_BUFFERS=3 \
-                   ECO_CLOCK_SLEW=0 ECO_PORT_SKEW=0 ECO_KEEP_CLOCK=1
+                   ECO_CLOCK_SLEW=0 ECO_PORT_SKEW=0
 
 REVB_STAGES     := revb-start revb-eco revb-vt revb-final revb-gds
 REVB_CHECKS     := revb-signoff-run revb-frozen revb-frozen-selftest revb-changes revb-clock revb-area revb-scan-check
@@ -45,8 +45,8 @@ revb-start: final
 # eco.tcl builds no tree, repairs no clock net, resizes no clock buffer
 # (ECO_CLOCK_SLEW=0 ECO_PORT_SKEW=0) and locks every unchanged cell
 # while it legalizes, so the tree's cells, the SRAMs, the grid and the chains
-# stay. It routes every other signal net again and keeps the clock nets'
-# wires (ECO_KEEP_CLOCK=1), so the tree's wires stay too.
+# stay. It routes every signal net again, clock nets included, so the tree's
+# wires do not.
 revb-eco: revb-start
 	@test -f flow/eco.tcl || { echo "revb-eco: flow/eco.tcl, the post-route ECO stage, is missing"; exit 1; }
 	$(call flow_stage,10_eco,$(REVB_BUILD)/10_start.odb flow/eco.tcl flow/port_clocks.tcl flow/fillers.tcl flow/timing.tcl $(FLOW_SDC) $(REVB_SDC), \
