@@ -124,9 +124,8 @@ Causes
 1. The reroute of the clock nets. Revision B freezes the clock tree's cells,
    but the stage destroyed every signal wire, the tree's among them, and
    routed the block again. The three loader register clock pins moved from
-   under 56.1 ps to 60.5 ps at TT. Commit c9a9a46 keeps the clock nets'
-   wires in revision B (``ECO_KEEP_CLOCK``): they lose their guides, so the
-   router leaves them and routes every other net.
+   under 56.1 ps to 60.5 ps at TT. Keeping the clock nets' wires was tried
+   in run rb4 (below) and failed.
 2. The reroute's slew on one net. The repair's estimate of
    ``control/_08023_`` held its 30% margin; the routed wire did not. A
    post-route fix needs the net's driver upsized, which moves the cell and
@@ -149,3 +148,28 @@ While it ran beside run r13's detailed route, the machine ran out of memory
 and the kernel stopped r13's route, which was started again. A post-route
 slew fix by this route costs about as much as the ECO's full reroute, so it
 was not taken further here.
+
+rb4 Reroute with the clock wires kept
+=====================================
+
+Commit c9a9a46 let revision B's ECO keep the wires of every clock net
+(``ECO_KEEP_CLOCK``): the 1,462 clock nets lost their guides, so that the
+router would leave them, and every other signal wire was destroyed and
+routed again from its guides. Run rb4 ran that reroute on rb3's repaired
+database (``ECO_STEP=route`` from rb3's checkpoint ``10_eco_placed.odb``,
+12 threads, 28 min), so its repair was rb3's.
+
+.. code-block:: text
+
+   eco: clock nets kept with their wires: 1462
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 253489 violations.
+   [INFO DRT-0180] Post processing.
+   [ERROR DRT-0206] checkConnectivity error.
+
+rb3's full reroute ended its first iteration with 58,460 violations. The
+router then listed 77 of the kept clock nets as unconnected at their
+register and buffer pins, and stopped. The router on this machine does not
+hold a routed net as it stands when the rest of the block is routed again,
+so commit fcf275e returned revision B to rb3's full reroute, and the
+three register clock pins at TT stay open with revision B.

@@ -53,6 +53,7 @@ r12   c0582c2  sign-off     +4.60     --          +1.94  --        0      148,45
 rb3   f4d3e29  B ECO on r12 -10.8     --          +6.2   --        0      148,452      33,956
 rb3   f4d3e29  B swap       +6.5      0           +6.2   --        0      148,452      33,956
 rb3   f4d3e29  B sign-off   +8.52     --          +6.19  --        0      148,452      33,956
+rb4   c9a9a46  B reroute    --        --          --     --        stop   148,452      --
 r13   5479947  clock tree   +4.01     0           -6.32  --        --     148,452      32,227
 r13   5479947  global route +8.05     0           +0.36  0         --     148,452      32,359
 r13   5479947  ECO routed   -12.2     --          -4.8   0         0      148,452      32,745
@@ -71,7 +72,8 @@ scan chain ends, raised late clock gates and a threshold-swap stage after
 the ECO (``r12_closure.rst``); its sign-off row reads SIGNOFF PASS. Run
 rb3 is the revision B ECO on r12's final database (``rb3_revb_r12.rst``);
 its sign-off row is the groups frozen, slack, electrical and clocks only,
-of which electrical and clocks fail. Run r13 rebuilt revision A from r12's
+of which electrical and clocks fail; rb4 rerouted rb3's repair with the
+clock wires kept, and the router stopped after its first iteration. Run r13 rebuilt revision A from r12's
 placement with a nearer clock source for late gates and stopped at the
 swap stage on setup and hold (``r13_tree_trial.rst``).
 

@@ -18,10 +18,10 @@ register, are in `doc/`.
 Revision A is signed off: `signoff run signoff/adonara_fed.toml --record`
 reads SIGNOFF PASS on the final database of run r12, with 29 checks passed
 in the modes func, capture and shift at SS, TT and FF. Two aims of the
-specification that sign-off does not judge are missed: the project's own
-clock report finds one clock network pin over 60 ps at TT (the clock pin of
-conductance lane 0's gate, 70.0 ps), and the clock insertion delay is above
-r08's.
+specification that sign-off does not judge are missed on r12: the project's
+own clock report finds one clock network pin over 60 ps at TT (the clock
+pin of conductance lane 0's gate, 70.0 ps), and the clock insertion delay is
+above r08's.
 
 Run r12 (frozen RTL of commit 73c7ae1, flow of commit c0582c2) rebuilt
 revision A from placement with three fixes against run r11's one sign-off
@@ -30,18 +30,37 @@ clock gate: every scan chain now starts and ends on an ungated flop, the
 tree stage moves a late gate's clock pin up the tree, and the ECO spreads
 moved port registers over nearby leaves. A new stage after the ECO swaps
 the cells of the last failing paths to SLVT on the routed block, which took
-setup from -2.5 ps to +4.6 ps with one swap. The project's own reports ran
-on the same database. The sign-off figures are written to `runs/signoff.csv`.
-The record of the run is `runs/r12_closure.rst`. Main's flow after
-commit c0582c2 changes only the floorplan check (commit 08a82a9), which
-r12's placement passes.
+setup from -2.5 ps to +4.6 ps with one swap. The sign-off figures are
+written to `runs/signoff.csv`, and the record of the run is
+`runs/r12_closure.rst`.
 
-Revision B is not signed off. Its ECO ran on r10's database only (run rb2),
-where it kept every frozen item and moved 708 instances against a limit of
-3,322, but missed setup by 15.1 ps at SS after its full reroute, with 17
-clock pins of r10's tree over 100 ps at SS. It has not yet run on r12,
-whose tree reads 73.0 ps at worst at SS. Release 1.0 is not made, and `make
-signoff` has not been run as one command from an empty build folder.
+Run r13 (`runs/r13_tree_trial.rst`) rebuilt revision A from r12's
+placement with a tree stage that clocks a late gate from the nearest
+early-enough tree net within 60 um. On the routed tree the gate's clock pin
+was no longer over 60 ps at TT, but six other clock pins read up to 61.6 ps,
+and after the ECO's reroute and the threshold swaps setup was 0.1 ps and
+hold 4.8 ps short, so the run stopped at the swap stage. The tree stage was
+returned to r12's, so that the flow reproduces the signed-off layout, and
+the gate pin stays open after three attempts.
+
+Revision B is not signed off. Its ECO ran on r12's signed-off database (run
+rb3, `runs/rb3_revb_r12.rst`): it kept every frozen item, moved 1,137
+instances against a limit of 3,322, and meets setup (+8.5 ps at SS) and
+hold (+6.2 ps at FF with 10 ps of uncertainty) in every mode and corner,
+but the sign-off groups run on it fail on five pins of one net at up to
+106.0 ps at SS (electrical), and on three register clock pins at 60.5 ps
+at TT (clocks), which its full reroute of r12's clock nets caused.
+Run rb4 rerouted rb3's repaired database with the clock nets' wires kept and
+their guides cleared: the router's first iteration ended with 253,489
+violations (58,460 on rb3) and its connectivity check stopped the stage on
+77 kept clock nets, so the ECO routes every net again as in rb3. Revision B
+stays open after three attempts (rb2, rb3, rb4), with rb3's figures.
+
+Main's flow equals r12's but for the swap stage's hold step (commit
+7d9131a), which changes nothing where hold is met after the reroute, as on
+r12 and rb3. `make signoff` now runs both revisions in four phases and `make handoff`
+builds the views of both, but neither has been run as one command from an
+empty build folder, and Release 1.0 is not made.
 
 The table gives the targets of the statement of work against run r12 and
 the project's own reports on the same database.
@@ -66,8 +85,8 @@ the project's own reports on the same database.
 | Detailed routing, DRC, LVS | clean | 0 router violations after the ECO; sign-off drc and lvs pass | met |
 | Equivalence, rtl, crossings, gate-level simulation | pass | all four pass | met |
 | Full sign-off in func, capture and shift | SIGNOFF PASS | SIGNOFF PASS (run r12): 29 checks pass; record wrote its 14 figures | met |
-| Revision B ECO | hold 10 ps, transition 100 ps | run on r10 only (run rb2): frozen items kept, 708 moved of 3,322 allowed, setup -15.1 ps at SS, 17 clock pins over 100 ps at SS | open |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | built from r12 by `make handoff`, every view read back, every model arc within 6 ps of flat timing | met for revision A |
+| Revision B ECO | hold 10 ps, transition 100 ps | run rb3 on r12: frozen items kept, 1,137 moved of 3,322 allowed, setup +8.5 ps at SS and hold +6.2 ps at FF in every mode and corner; 5 pins of one net up to 106.0 ps at SS, 3 register clock pins at 60.5 ps at TT | open |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | revision A's built from r12 by `make handoff`, every view read back, every model arc within 6 ps of flat timing; revision B's not built yet | met for revision A |
 
 The clock tree meets sign-off's slew bar at every register clock pin, and
 its skew at SS (78.5 ps) is below r08's 97.8 ps, but two aims are missed.
@@ -75,12 +94,15 @@ First, the clock pin of conductance lane 0's gate reads 70.0 ps at TT: the
 tree stage moved that pin two levels up the tree, which brought the lane's
 registers from 45 ps to 21 ps after the mean, onto a net whose driver
 stands 92 um away. Buffering that wire again at the tree stage was tried
-on r12's placement and left the lane 59 ps late, so it was not taken
-(`clock_network_slew` in `signoff/pending`). Second, the mean insertion at
+on r12's placement and left the lane 59 ps late, so it was not taken.
+Run r13 clocked the gate from a tree net within 60 um instead: the pin
+passed on the routed tree, but the run missed timing after the ECO's
+reroute (above), so the item stays in `signoff/pending` as
+`clock_network_slew` after three attempts. Second, the mean insertion at
 SS is 585.9 ps against r08's 517 ps: holding 60 ps at TT took clusters of
 16 and `BUFx12` leaves, one level deeper than r10's tree, whose larger leaf
-buffers loaded their branch nets past the slew limit. Four trees were
-routed (r08, r10, r11, r12) and eleven variants compared at placement (run
+buffers loaded their branch nets past the slew limit. Five trees were
+routed (r08, r10, r11, r12, r13) and eleven variants compared at placement (run
 r09); the item stays in `signoff/pending` as `clock_skew`.
 
 The testbench's twelve runs pass, they cover 99.8% of the RTL's lines and
@@ -127,14 +149,16 @@ routed GDS with its post-route ECO and threshold-swap stages, the scan
 shift check, the clock-tree and area reports, the bump plan of the drop
 analysis, the sign-off of revision A (run r12, SIGNOFF PASS), the hand-off
 views of revision A, the integration notes (`doc/integration.rst`), the
-closure runs r10 to r12 with their records, and the revision B ECO script
-with its own checks, run once on r10 (run rb2).
+closure runs r10 to r13 with their records, the revision B ECO script with
+its own checks, run on r10 (run rb2) and on r12 (run rb3), and `make
+signoff` and `make handoff` for both revisions.
 
-Open: the one clock network pin over 60 ps at TT (`clock_network_slew`)
-and the insertion delay against r08's (`clock_skew`), both in
-`signoff/pending`; revision B, which missed setup and slew on r10 and has
-not run on r12 (`revision_b`); the hand-off views of revision B; `make
-signoff` as one command from an empty build folder; and Release 1.0.
+Open: the one clock network pin over 60 ps at TT (`clock_network_slew`,
+after three attempts, the last the routed run r13) and the insertion delay
+against r08's (`clock_skew`), both in `signoff/pending`; revision B, whose
+run rb3 on r12 missed the slew of one net and three register clock pins at
+TT (`revision_b`); the hand-off views of revision B; `make signoff` as one
+command from an empty build folder; and Release 1.0.
 
 ## Building and testing
 
@@ -165,39 +189,53 @@ otherwise idle machine.
 | quick checks, side by side (the lane test the longest) | 60 |
 | whole run | 995 |
 
+A later run from a clean clone of commit c02b993, beside a detailed route
+on the same machine, passed all 11 steps in 1,114 s.
+
 `make signoff` builds everything else from the checkout and runs every check
-of both revisions: the clock tree, global and detailed routing, the
-post-route ECO stage, the threshold-swap stage, the final database and GDS,
-the whole `signoff run`, the clock report at SS, TT and FF in every mode,
-the area report, the scan shift check on the routed netlist, the four-state
-run, and revision B (below). A failing step does not stop the others. It is
-not part of CI, because the flow to GDS and the sign-off run take about four
-hours together. For run r12 its revision A steps were run from one build
-folder (synthesis to scan insertion kept from r11) as `make place`, `make
-cts` and `make gds`, then `make gds power-sources picture-final`
-with `signoff run signoff/adonara_fed.toml --record`, and `clock-final`,
-`area-final`, `scan-check`, `scan-check-selftest` and `make handoff` beside
-it; `make signoff` has not been run as one command. Stage times of r12 on 8
-threads (12 for detailed routing and the ECO): placement 5.8 min, clock
-tree 7.5, global routing 21, detailed routing 43, ECO 49, threshold swap
-5.5, final 3.5, sign-off 45.
+of both revisions, in four phases. Phase 1 builds revision A to GDS (the
+clock tree, global and detailed routing, the post-route ECO stage, the
+threshold-swap stage, the final database and GDS) beside the four-state
+run and its self-test. Phase 2 runs revision B's ECO to its GDS beside
+revision A's clock report at SS, TT and FF in every mode, area report,
+scan shift check and its self-test, and hand-off views. Phase 3 runs the
+whole `signoff run` of revision A beside revision B's own checks and
+hand-off views, and phase 4 the whole `signoff run` of revision B. The ECO
+holds about 32 GB while it routes and a sign-off run about 28 GB (run r12),
+so the two never share a phase on the 47 GB build machine. A failing step
+does not stop the others, but a step whose layout failed is not run and
+counts as failed. Each step logs to `build/logs/signoff/`, and
+`SIGNOFF_FLAGS` passes options such as `--record` or `--release` to both
+sign-off runs. It is not part of CI: from the stage times of r12 and rb3,
+the flow to GDS should take about 2.5 hours from an empty build folder and
+the whole command about 5, but it has not been run as one command yet; for run r12 its revision A steps were run from
+one build folder (synthesis to scan insertion kept from r11) as `make
+place`, `make cts` and `make gds`, then `make gds power-sources
+picture-final` with `signoff run signoff/adonara_fed.toml --record`, and
+`clock-final`, `area-final`, `scan-check`, `scan-check-selftest` and `make
+handoff` beside it. Stage times of r12 on 8 threads (12 for detailed
+routing and the ECO): placement 5.8 min, clock tree 7.5, global routing 21,
+detailed routing 43, ECO 49, threshold swap 5.5, final 3.5, sign-off 45.
 
 Revision B is a timing ECO on revision A's routed database, which is left
 unchanged. `make signoff-revb` copies that database into
 `build/adonara_fed_revb/`, runs the post-route ECO stage `flow/eco.tcl` on it
 with the revision B SDC (10 ps of hold uncertainty, 100 ps max transition on
-every net), writes the final views and GDS, and runs `signoff run
-signoff/adonara_fed_revb.toml`. Its own checks follow: the SRAMs, every
-supply shape and the order of every scan chain against revision A
-(`flow/check_frozen.py`, with a selftest on three altered copies), the
-instances added, resized and moved against the limit of 3,322 (2% of the
-166,131 instances of run r08; later runs have more, so the limit errs low), the clock report with a 100 ps slew limit at
-SS and FF, the area report with the hold buffers of both revisions, the scan
-shift check and the four-state run. `make signoff` runs it as its last step.
-It was tried on r08's database (repair only, run rb1) and run in full on
-r10's final database (run rb2, `runs/rb2_revb_r10.rst`), with revision A's
-stages held as built (`make -o final`). Revision B's ECO takes the
-threshold-swap stage too (`make revb-vt`), which was added after rb2.
+every net), the threshold-swap stage, writes the final views and GDS, and
+runs `signoff run signoff/adonara_fed_revb.toml`. The ECO resizes no clock
+buffer and moves no register, but it routes every signal net again, the
+clock nets included: keeping the clock nets' wires through the reroute was
+tried (run rb4) and the router did not keep them connected. Its own checks follow: the
+SRAMs, every supply shape and the order of every scan chain against
+revision A (`flow/check_frozen.py`, with a selftest on three altered
+copies), the instances added, resized and moved against the limit of 3,322
+(2% of the 166,131 instances of run r08; r12 has 171,959, so the limit errs
+low), the clock report with a 100 ps slew limit at SS and FF, the area
+report with the hold buffers of both revisions, the scan shift check, the
+four-state run and revision B's hand-off views. `make signoff` runs these
+in its phases 2 to 4. It was tried on r08's database (repair only, run
+rb1) and run in full on r10's (run rb2) and r12's (run rb3) final
+databases, with revision A's stages held as built (`make -o final`).
 
 | Target | What it does |
 | --- | --- |
@@ -219,9 +257,10 @@ threshold-swap stage too (`make revb-vt`), which was added after rb2.
 | `make picture`, `picture-final` | layout pictures of the placed and the final database |
 | `make eco` | the post-route ECO stage: repair on extracted parasitics and a new detailed route |
 | `make vt` | threshold swaps on the worst paths of the routed block, no new placement or routing, checked on a new extraction |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode in `build/handoff/a/`, each read back, and the models compared with flat timing |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode of revision A in `build/handoff/a/` and of revision B in `build/handoff/b/`, each read back, and the models compared with flat timing |
+| `make handoff-a`, `handoff-b` | the views of one revision |
 | `make handoff-selftest` | the model comparison on two bad models, which it must reject |
-| `make signoff` | everything above from the checkout to GDS, and every sign-off check |
+| `make signoff` | everything above from the checkout to GDS for both revisions, every sign-off check and the hand-off views, in four phases |
 | `make revb-eco`, `revb-vt`, `revb-final`, `revb-gds` | revision B's ECO, threshold swaps, final database and GDS, into `build/adonara_fed_revb/` |
 | `make revb-frozen`, `revb-frozen-selftest` | SRAMs, supply shapes and scan chains of revision B against revision A, and the altered copies the check must reject |
 | `make revb-changes` | instances added, resized and moved by revision B, against the move limit |
