@@ -219,5 +219,7 @@ writes its views to ``build/handoff/b``.
 
 Revision B is not signed off: on run rb3 one net keeps five pins up to
 106.0 ps at SS, and three register clock pins read 60.5 ps at TT after its
-reroute of revision A's clock nets. Its views have not been built, and no
-figure of this document is from revision B unless it says so.
+reroute of revision A's clock nets. Its views were built from rb3 and read
+back (model arcs within 5.9, 3.8 and 2.6 ps of flat timing at SS, TT and
+FF; output hold optimism up to 36.9 ps at SS), and no figure of this
+document is from revision B unless it says so.

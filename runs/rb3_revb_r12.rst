@@ -149,6 +149,18 @@ and the kernel stopped r13's route, which was started again. A post-route
 slew fix by this route costs about as much as the ECO's full reroute, so it
 was not taken further here.
 
+Hand-off views
+==============
+
+``make handoff-b`` (commit 3b8f01a, four threads, beside the CI run) built
+revision B's views from rb3's final database and the revision B SDC into
+``build/handoff/b`` and read each back: verdict PASS. Every model arc lies
+within 5.88 ps of flat timing at SS, 3.78 ps at TT and 2.55 ps at FF
+(tolerance 10 ps), and the self-test's two bad models were both caught. The
+model's one late clock-to-output delay makes a top's hold check on the
+outputs optimistic by up to 36.9 ps at SS, 31.8 at TT and 26.9 at FF. These
+are views of a revision that is not signed off.
+
 rb4 Reroute with the clock wires kept
 =====================================
 

@@ -86,7 +86,7 @@ the project's own reports on the same database.
 | Equivalence, rtl, crossings, gate-level simulation | pass | all four pass | met |
 | Full sign-off in func, capture and shift | SIGNOFF PASS | SIGNOFF PASS (run r12): 29 checks pass; record wrote its 14 figures | met |
 | Revision B ECO | hold 10 ps, transition 100 ps | run rb3 on r12: frozen items kept, 1,137 moved of 3,322 allowed, setup +8.5 ps at SS and hold +6.2 ps at FF in every mode and corner; 5 pins of one net up to 106.0 ps at SS, 3 register clock pins at 60.5 ps at TT | open |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | revision A's built from r12 by `make handoff`, every view read back, every model arc within 6 ps of flat timing; revision B's not built yet | met for revision A |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | revision A's built from r12 by `make handoff`, revision B's from rb3 by `make handoff-b`; every view read back, every model arc within 6 ps of flat timing at each corner | met for revision A; revision B's views are of a revision not signed off |
 
 The clock tree meets sign-off's slew bar at every register clock pin, and
 its skew at SS (78.5 ps) is below r08's 97.8 ps, but two aims are missed.
@@ -157,8 +157,9 @@ Open: the one clock network pin over 60 ps at TT (`clock_network_slew`,
 after three attempts, the last the routed run r13) and the insertion delay
 against r08's (`clock_skew`), both in `signoff/pending`; revision B, whose
 run rb3 on r12 missed the slew of one net and three register clock pins at
-TT (`revision_b`); the hand-off views of revision B; `make signoff` as one
-command from an empty build folder; and Release 1.0.
+TT (`revision_b`); `make signoff` as one command from an empty build
+folder; and Release 1.0. Revision B's hand-off views were built from rb3
+and pass their read-back, but are views of a revision not signed off.
 
 ## Building and testing
 
