@@ -558,14 +558,14 @@ module adonara_fed_tb;
     start_cycle = ack_cycle;
   endtask
 
-  task automatic wait_for_irq();
+  task automatic wait_for_irq(input string expected = "at the end of the run");
     int cycles;
     cycles = 0;
     while (!reg_irq) begin
       @(negedge reg_clk);
       cycles++;
       if (cycles > 2000 * tiles * levels + 2000)
-        fail("no interrupt at the end of the run");
+        fail({"no interrupt ", expected});
     end
     done_cycle = core_cycle;
   endtask
@@ -839,30 +839,35 @@ module adonara_fed_tb;
     run_case(DONE);
   endtask
 
-  task automatic test_axi_error();
-    int unsigned read_errors_at_clear;
-    int unsigned write_errors_at_clear;
+  // One manager's errors at a time, so that neither flag hides the other
+  task automatic error_run(input string manager, input int unsigned read_period, input int unsigned write_period);
+    int unsigned reads_before;
+    int unsigned writes_before;
+    int unsigned reads_at_clear;
+    int unsigned writes_at_clear;
+    int unsigned reads_seen;
+    int unsigned writes_seen;
     logic [31:0] status;
-    read_error_period  = 23;
-    write_error_period = 7;
-    load_case("small");
-    default_layout();
+    read_error_period  = read_period;
+    write_error_period = write_period;
+    reads_before       = read_errors;
+    writes_before      = write_errors;
     prepare_run();
     program_run(AXI_ERR);
     start_run();
 
     // Error interrupt during the run
-    wait_for_irq();
+    wait_for_irq({"after ", manager, " error responses"});
     register_read(STATUS, status);
     if (status !== (BUSY | AXI_ERR))
-      fail($sformatf("STATUS %h after the error interrupt, expected %h", status, BUSY | AXI_ERR));
-    if (read_errors + write_errors == 0)
+      fail($sformatf("STATUS %h after the %s error interrupt, expected %h", status, manager, BUSY | AXI_ERR));
+    if (read_errors == reads_before && write_errors == writes_before)
       fail("error interrupt before any error response");
     register_write(IRQ_EN, '0);
     expect_irq(1'b0);
     register_write(STATUS, AXI_ERR);
-    read_errors_at_clear  = read_errors;
-    write_errors_at_clear = write_errors;
+    reads_at_clear  = read_errors;
+    writes_at_clear = write_errors;
     register_write(IRQ_EN, DONE);
 
     // Completion with the errors taken as data
@@ -870,10 +875,12 @@ module adonara_fed_tb;
     register_read(STATUS, status);
     if (status[1:0] !== 2'b10 || (status & (REJECT | CONFLICT)) != 0)
       fail($sformatf("STATUS %h at the end of the run", status));
-    if (read_errors + write_errors > read_errors_at_clear + write_errors_at_clear + 1 && !status[2])
-      fail("AXI_ERR not set by errors after it was cleared");
-    if (read_errors == 0 || write_errors == 0)
-      fail("the run saw no read or no write error responses");
+    if (read_errors + write_errors > reads_at_clear + writes_at_clear + 1 && !status[2])
+      fail($sformatf("AXI_ERR not set by %s errors after it was cleared", manager));
+    reads_seen  = read_errors - reads_before;
+    writes_seen = write_errors - writes_before;
+    if ((reads_seen != 0) != (read_period != 0) || (writes_seen != 0) != (write_period != 0))
+      fail($sformatf("%0d read and %0d write error responses in the %s error run", reads_seen, writes_seen, manager));
     check_results();
     register_write(STATUS, AXI_ERR);
     expect_register(STATUS, DONE);
@@ -881,6 +888,13 @@ module adonara_fed_tb;
     expect_irq(1'b1);
     register_write(STATUS, DONE);
     expect_irq(1'b0);
+  endtask
+
+  task automatic test_axi_error();
+    load_case("small");
+    default_layout();
+    error_run("read", 23, 0);
+    error_run("write", 0, 7);
   endtask
 
   // The second seed serves one burst at a time across both channels, as a
