@@ -106,16 +106,28 @@ routed (r08, r10, r11, r12, r13) and eleven variants compared at placement (run
 r09); the item stays in `signoff/pending` as `clock_skew`.
 
 The testbench's twelve runs pass, they cover 99.8% of the RTL's lines and
-99.6% of its branches (the coverage check, part of CI), and the mutant check
-passes with seven survivors, as the check lists them in runs r10 to r12: the reset of
-the loader's read-response register held off, one tile's term left out of
-the crossbar's bank-conflict flag, a clock gate's test enable inverted, a bit
-of the update engine's conductance offset inverted, a bit of the conductance
-engine's read strip inverted, the write term left out of one bank slice's
-read-pending flag, and a reset held on in the logic of the update engine's
-conductance shift. The testbench does not see them at the ports. They are
-weaknesses of the bench, recorded rather than hidden, and were not analysed
-further in this run.
+99.6% of its branches (the coverage check, part of CI). The mutant check of
+run r12 passed with seven survivors (26 of 30 caught). Commit 8d0bddc
+splits the `axi_error` run into a read-error run and a write-error run, each
+of which must raise `AXI_ERR` and its interrupt alone, so the loader whose
+read-response register is held in reset is now caught: `signoff run --only
+lock,design,bench,coverage,mutants` on that commit catches 27 of 30 (90%)
+and 17 of 20 in control logic (85%). Six survivors remain. Each was applied
+by hand to a copy of the RTL and every bench run passed, and none changes
+behaviour at the ports under the specification's rules:
+
+| Survivor | Why the ports do not show it |
+| --- | --- |
+| the tile-1 term left out of the crossbar's bank-conflict flag | the schedule never lets two units ask for one bank in a cycle, and every run checks that CONFLICT stays 0 |
+| conductance lane 0's gate with its test enable inverted | the gate only stays open, and the lane is a pipeline without enables |
+| a bit of the update engine's conductance offset inverted | at 8 lanes it reads an odd word one cycle early and the slice holds it; the lane test (`make lanes`, CI) fails it at 6, 8 and 10 lanes, but sign-off does not count that test |
+| a bit of the conductance engine's read strip inverted | the bit flips twice between the phase cycles that use the strip |
+| the write term left out of one bank slice's read-pending flag | every user takes read data two cycles after its request, and no write falls in that window |
+| the reset of the update engine's conductance shift held off | its input resets, so the shift clears within three cycles of any reset |
+
+They are weaknesses of the bench at the ports, recorded rather than hidden.
+The release run below was made on commit e4a522f, before the bench change,
+so its mutant figures are r12's.
 
 The statement of work's figure of about 50,000 standard cells was an
 estimate. The frozen RTL synthesizes to 148,452 cells, and the records of runs
