@@ -103,10 +103,13 @@ for {set pass 0} {$pass < 100 && [sta::worst_slack -max] < $target} {incr pass} 
 lappend rows [list "swapped, estimated" [dict size $swapped] {*}[figures]]
 
 # A hold miss that the reroute left is mended the other way: the cells of
-# the worst hold path, launch clock and registers aside, take the next
-# slower flavour (SL to L, L to R), one at a time, and a swap that takes
-# setup below zero (or below where it was) is undone. On run r13 the ECO's
-# reroute left one endpoint 4.8 ps short of hold at FF.
+# the worst hold path, launch clock aside, take the next slower flavour (SL
+# to L, L to R), one at a time, and a swap that takes setup below zero (or
+# below where it was) is undone. On run r13 the ECO's reroute left one
+# endpoint 4.8 ps short of hold at FF. The launch register comes last: on
+# the release build the two short scan paths held only RVT hold buffers,
+# which have no slower flavour, so its clock-to-output is the one delay
+# left to raise.
 proc slower {master} {
     if {[regsub {_ASAP7_75t_SL$} $master _ASAP7_75t_L slower]} {
         return $slower
@@ -121,11 +124,22 @@ set slowed {}
 set tried  {}
 for {set pass 0} {$pass < 100 && [sta::worst_slack -min] < 0} {incr pass} {
     set path_end [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
-    set candidates {}
-    foreach pin [lreverse [[$path_end path] pins]] {
+    set pins [[$path_end path] pins]
+    set launch NULL
+    foreach pin $pins {
         if {[$pin is_top_level_port]} continue
         set inst [sta::sta_to_db_inst [$pin instance]]
-        if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [clock_cell $inst]} continue
+        if {$inst ne "NULL" && ![clock_cell $inst] && [[$inst getMaster] isSequential]} {
+            set launch $inst
+            break
+        }
+    }
+    set candidates {}
+    foreach pin [lreverse $pins] {
+        if {[$pin is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || [clock_cell $inst]} continue
+        if {[[$inst getMaster] isSequential] && $inst ne $launch} continue
         set name [$inst getName]
         if {[dict exists $tried $name] || [slower [[$inst getMaster] getName]] eq ""} continue
         dict set tried $name 1
