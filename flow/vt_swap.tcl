@@ -105,8 +105,9 @@ lappend rows [list "swapped, estimated" [dict size $swapped] {*}[figures]]
 # A hold miss that the reroute left is mended the other way: the cells of
 # the worst hold path, launch clock aside, take the next slower flavour (SL
 # to L, L to R), one at a time, and a swap that takes setup below zero (or
-# below where it was) is undone. On run r13 the ECO's reroute left one
-# endpoint 4.8 ps short of hold at FF. The launch register comes last: on
+# below where it was), or worsens hold, is undone. On run r13 the ECO's
+# reroute left one endpoint 4.8 ps short of hold at FF. The launch register
+# comes last, and the path is listed from its endpoint back: on
 # the release build the two short scan paths held only RVT hold buffers,
 # which have no slower flavour, so its clock-to-output is the one delay
 # left to raise.
@@ -127,19 +128,24 @@ for {set pass 0} {$pass < 100 && [sta::worst_slack -min] < 0} {incr pass} {
     set pins [[$path_end path] pins]
     set launch NULL
     foreach pin $pins {
-        if {[$pin is_top_level_port]} continue
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
         set inst [sta::sta_to_db_inst [$pin instance]]
         if {$inst ne "NULL" && ![clock_cell $inst] && [[$inst getMaster] isSequential]} {
             set launch $inst
-            break
         }
     }
-    set candidates {}
+    set instances {}
     foreach pin [lreverse $pins] {
         if {[$pin is_top_level_port]} continue
         set inst [sta::sta_to_db_inst [$pin instance]]
-        if {$inst eq "NULL" || [clock_cell $inst]} continue
-        if {[[$inst getMaster] isSequential] && $inst ne $launch} continue
+        if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [clock_cell $inst]} continue
+        lappend instances $inst
+    }
+    if {$launch ne "NULL"} {
+        lappend instances $launch
+    }
+    set candidates {}
+    foreach inst $instances {
         set name [$inst getName]
         if {[dict exists $tried $name] || [slower [[$inst getMaster] getName]] eq ""} continue
         dict set tried $name 1
@@ -150,9 +156,10 @@ for {set pass 0} {$pass < 100 && [sta::worst_slack -min] < 0} {incr pass} {
     foreach inst $candidates {
         set master [[$inst getMaster] getName]
         set setup  [sta::worst_slack -max]
+        set hold   [sta::worst_slack -min]
         replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[slower $master]] 0]
         set new_setup [sta::worst_slack -max]
-        if {$new_setup < 0 && $new_setup < $setup} {
+        if {($new_setup < 0 && $new_setup < $setup) || [sta::worst_slack -min] < $hold} {
             replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
             continue
         }
