@@ -57,8 +57,8 @@ y = 20, 60 and 100 um, each row carrying both rails alternately every 20 um
 along x (35 VDD and 34 VSS bumps), each bump feeding the M9 straps under its
 pad, and with each SRAM taken at 3 mW. A chip lattice that is coarser than
 this, or that feeds the straps from fewer points, must be analysed again at
-the chip level, because the worst drop sits at the SRAM row. Run r12 read
-1.28% on VDD and 1.35% on VSS, each at the SRAM row, against the limit of
+the chip level, because the worst drop sits at the SRAM row. Run rel1 read
+1.28% on VDD and 1.34% on VSS, each at the SRAM row, against the limit of
 2%. The SRAM's share of the current (3 mW each) is an estimate.
 
 3 Clocks
@@ -67,21 +67,26 @@ the chip level, because the worst drop sits at the SRAM row. Run r12 read
 Both clocks enter on the west edge. Each has its own tree inside the block,
 balanced to the mean arrival of its registers, and the SRAM clock pins hang
 on the register tree. The chip must budget the insertion delay below
-between its clock source and the block's registers (run r12, extracted
+between its clock source and the block's registers (run rel1, extracted
 parasitics, mode ``func``, ``flow/report_clock.tcl``).
 
 ============ ======== ======== ======== ==================== ============
 Clock        SS (ps)  TT (ps)  FF (ps)  Period in ``func``   Skew at SS
 ============ ======== ======== ======== ==================== ============
-core_clk     586      441      359      909 ps               79 ps
-reg_clk      66       48       38       10 ns                2 ps
+core_clk     589      443      361      909 ps               78 ps
+reg_clk      65       48       38       10 ns                3 ps
 ============ ======== ======== ======== ==================== ============
 
 The insertion delay is the mean arrival at the clock's register clock pins.
 Registers on port paths, the ends of the scan chains among them, are on
-ungated leaves. In run r12 all 874 port registers arrive within 30 ps of
-the mean at every corner (worst 23.5 ps at SS, 17.9 ps at TT and 17.0 ps
+ungated leaves. In run rel1 all 874 port registers arrive within 30 ps of
+the mean at every corner (worst 29.3 ps at SS, 21.5 ps at TT and 17.5 ps
 at FF), as the port budgets of section 5 assume.
+
+The clock pin slew of this release misses the sign-off bar of 60 ps at TT
+on three register clock pins (worst ``update/south_open[0]`` at 71.5 ps),
+so revision A of release 1.0 is not signed off. Setup and hold inside the
+block, timed with those slews, are met at every corner.
 
 ``core_clk`` and ``reg_clk`` are asynchronous. Every crossing between them
 passes a two-flop synchronizer or is held by a synchronized handshake, so
@@ -131,7 +136,7 @@ Ports                               Budget    Assumption outside the block
 Registers on port paths sit on ungated clock leaves and are meant to arrive
 within 30 ps of their clock's mean arrival at every corner, so that the
 budgets hold at the pins to within that skew (section 3 gives the figures
-of run r12).
+of run rel1).
 
 6 Test
 ======
@@ -190,7 +195,7 @@ SDC, by mode      the block's constraints with the mode fixed, written by
 
 The Liberty models carry no derates: the chip applies its own 5% OCV, and
 10% on the SRAMs. They hold the late clock-to-output delay only, so an
-output hold check at the chip reads up to 37 ps optimistic at SS (run r12) against
+output hold check at the chip reads up to 36 ps optimistic at SS (run rel1) against
 flat timing. A reset pin's arc in the model is an ordinary setup arc, and
 the chip must restate the reset's bound.
 
@@ -210,16 +215,16 @@ the chip must restate the reset's bound.
 Revision B is a timing ECO on revision A's routed block, for 10 ps of hold
 uncertainty at SS and FF and a 100 ps max transition on every net. It keeps
 the outline, the pins and their order, the SRAMs, the power grid, the clock
-tree's cells and the scan chains, and changes only cells: on run rb3 it
-added 13,404 (hold and slew buffers), resized 2,466 and so moved 1,137,
+tree's cells and the scan chains, and changes only cells: in run rel1 it
+added 13,430 (hold and slew buffers), resized 2,445 and so moved 1,134,
 against a limit of 3,322. Integration therefore sees the same LEF
 abstract, the same power connection and the same clock latencies as for
 revision A; the timing models and the netlist differ. ``make handoff``
 writes its views to ``build/handoff/b``.
 
-Revision B is not signed off: on run rb3 one net keeps five pins up to
-106.0 ps at SS, and three register clock pins read 60.5 ps at TT after its
-reroute of revision A's clock nets. Its views were built from rb3 and read
-back (model arcs within 5.9, 3.8 and 2.6 ps of flat timing at SS, TT and
-FF; output hold optimism up to 36.9 ps at SS), and no figure of this
+Revision B is not signed off: in run rel1 nine pins read up to 113.0 ps at
+SS, and three register clock pins 69.1 ps at TT, after its reroute of
+revision A's nets. Its views were built in the same run and read back
+(model arcs within 5.9, 3.8 and 2.5 ps of flat timing at SS, TT and FF;
+output hold optimism up to 36.0 ps at SS), and no figure of this
 document is from revision B unless it says so.

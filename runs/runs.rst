@@ -58,6 +58,15 @@ r13   5479947  clock tree   +4.01     0           -6.32  --        --     148,45
 r13   5479947  global route +8.05     0           +0.36  0         --     148,452      32,359
 r13   5479947  ECO routed   -12.2     --          -4.8   0         0      148,452      32,745
 r13   5479947  swap         -0.1      --          -4.8   --        0      148,452      32,745
+rel1  e4a522f  placement    +29.7     0           --     --        --     148,452      31,617
+rel1  e4a522f  clock tree   +17.99    0           +3.00  --        --     148,452      32,254
+rel1  e4a522f  global route +5.65     0           +1.75  0         --     148,452      32,382
+rel1  e4a522f  ECO routed   +0.5      0           -0.6   0         0      148,452      32,826
+rel1  09106f7  swap         +7.5      0           +0.4   --        0      148,452      32,826
+rel1  09106f7  sign-off     +5.62     --          +0.40  --        0      148,452      32,826
+rel1  09106f7  B ECO on rel1 -2.6      --          +5.8   --        0      148,452      33,973
+rel1  09106f7  B swap       +5.7      0           +5.8   --        0      148,452      33,973
+rel1  09106f7  B sign-off   +5.68     --          +5.81  --        0      148,452      33,973
 ===== ======== ============ ========= =========== ====== ========= ====== ============ ==========
 
 The r10 sign-off row passes setup and hold in every mode and corner; its
@@ -76,6 +85,11 @@ of which electrical and clocks fail; rb4 rerouted rb3's repair with the
 clock wires kept, and the router stopped after its first iteration. Run r13 rebuilt revision A from r12's
 placement with a nearer clock source for late gates and stopped at the
 swap stage on setup and hold (``r13_tree_trial.rst``).
+
+Run rel1 is Release 1.0, both revisions from an empty build folder by one
+``make signoff SIGNOFF_FLAGS=--release`` (``rel1_release.rst``); its
+revision A sign-off row fails only the clocks check, and its B rows are the
+revision B ECO on rel1's own revision A.
 
 Cells are those of the synthesized netlist. Area is the design area that
 OpenROAD reports after placement (cells, taps and macros), or the synthesized

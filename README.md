@@ -11,99 +11,103 @@ register port on its own 100 MHz clock. The Adonara-FED design
 specification and the interface document, which gives every port and
 register, are in `doc/`.
 
-![Routed layout: the SRAM row on the south edge, logic above, made by make picture-final](runs/routed.png)
+![Routed layout of the release run rel1: the SRAM row on the south edge, logic above, made by make picture-final](runs/routed.png)
 
 ## Status
 
-Revision A is signed off: `signoff run signoff/adonara_fed.toml --record`
-reads SIGNOFF PASS on the final database of run r12, with 29 checks passed
-in the modes func, capture and shift at SS, TT and FF. Two aims of the
-specification that sign-off does not judge are missed on r12: the project's
-own clock report finds one clock network pin over 60 ps at TT (the clock
-pin of conductance lane 0's gate, 70.0 ps), and the clock insertion delay is
-above r08's.
+### Release 1.0
 
-Run r12 (frozen RTL of commit 73c7ae1, flow of commit c0582c2) rebuilt
-revision A from placement with three fixes against run r11's one sign-off
-miss, the port skew of two scan-in registers behind conductance lane 0's
-clock gate: every scan chain now starts and ends on an ungated flop, the
-tree stage moves a late gate's clock pin up the tree, and the ECO spreads
-moved port registers over nearby leaves. A new stage after the ECO swaps
-the cells of the last failing paths to SLVT on the routed block, which took
-setup from -2.5 ps to +4.6 ps with one swap. The sign-off figures are
-written to `runs/signoff.csv`, and the record of the run is
-`runs/r12_closure.rst`.
+Release 1.0 is commit 09106f7. One `make signoff SIGNOFF_FLAGS=--release`
+built both revisions from a clean clone, with the build folder empty at the
+start, and ran `signoff run --release` on each configuration (run rel1,
+`runs/rel1_release.rst`). Neither revision is signed off at this release.
 
-Run r13 (`runs/r13_tree_trial.rst`) rebuilt revision A from r12's
-placement with a tree stage that clocks a late gate from the nearest
-early-enough tree net within 60 um. On the routed tree the gate's clock pin
-was no longer over 60 ps at TT, but six other clock pins read up to 61.6 ps,
-and after the ECO's reroute and the threshold swaps setup was 0.1 ps and
-hold 4.8 ps short, so the run stopped at the swap stage. The tree stage was
-returned to r12's, so that the flow reproduces the signed-off layout, and
-the gate pin stays open after three attempts.
+- Revision A reads SIGNOFF FAIL in the release run. 29 checks pass in the
+  modes func, capture and shift at SS, TT and FF, record among them (every
+  figure within 2% of run r12's), and one fails: clocks, on 3 of 19,134
+  register clock pins over 60 ps at TT, the worst
+  `update/south_open[0]` at 71.5 ps.
+- Revision B reads SIGNOFF FAIL in the release run. 28 checks pass, frozen
+  and the `cells_moved` goal among them, and three fail: electrical, on 9
+  pins over 100 ps at SS (worst `control/_13597_/A` at 113.0 ps), clocks,
+  on 3 register clock pins over 60 ps at TT (69.1 ps), and record, since
+  `runs/signoff.csv` has no row for revision B yet.
 
-Revision B is not signed off. Its ECO ran on r12's signed-off database (run
-rb3, `runs/rb3_revb_r12.rst`): it kept every frozen item, moved 1,137
-instances against a limit of 3,322, and meets setup (+8.5 ps at SS) and
-hold (+6.2 ps at FF with 10 ps of uncertainty) in every mode and corner,
-but the sign-off groups run on it fail on five pins of one net at up to
-106.0 ps at SS (electrical), and on three register clock pins at 60.5 ps
-at TT (clocks), which its full reroute of r12's clock nets caused.
-Run rb4 rerouted rb3's repaired database with the clock nets' wires kept and
-their guides cleared: the router's first iteration ended with 253,489
-violations (58,460 on rb3) and its connectivity check stopped the stage on
-77 kept clock nets, so the ECO routes every net again as in rb3. Revision B
-stays open after three attempts (rb2, rb3, rb4), with rb3's figures.
+Run r12 had read SIGNOFF PASS with the same RTL and the same flow stages up
+to the threshold swap. The release build gave r12's synthesized netlist
+byte for byte and r12's clock tree figures, but from global routing on its
+results differ from r12's, and the cause was not found. Its detailed route
+and the ECO's full reroute laid the wire of the branch net
+`clknet_5_18_0_core_clk_regs` so that its 19 leaf buffer inputs read up to
+76.4 ps at TT (the same cells at the same places as on r12, where they
+read under 60), and the ECO moved the port register `update/south_open[0]`
+onto a leaf whose `BUFx8` driver stands 60 um away, which gives its clock
+pin 71.5 ps. The first start of the release command, on commit e4a522f,
+stopped at the threshold-swap stage with hold 0.6 ps short on two scan
+paths that held only RVT hold buffers. The stage's hold step now slows the
+launch register (commits 5149f1d and 09106f7), and the command was
+started again in the same build folder, where every stage up to the ECO
+was up to date.
 
-Main's flow equals r12's but for the swap stage's hold step (commit
-7d9131a), which changes nothing where hold is met after the reroute, as on
-r12 and rb3. `make signoff` now runs both revisions in four phases and `make handoff`
-builds the views of both, but neither has been run as one command from an
-empty build folder, and Release 1.0 is not made.
+The first table gives the targets of the statement of work for revision A
+against the release run rel1 (commit 09106f7) and the project's own reports
+on the same database.
 
-The table gives the targets of the statement of work against run r12 and
-the project's own reports on the same database.
-
-| Target | Specification | Measured (run r12) | State |
+| Target | Specification | Measured (run rel1) | State |
 | --- | --- | --- | --- |
-| Setup on core_clk, SS, 5% OCV, 30 ps uncertainty | met | +4.6 ps worst at SS (`crossbar/lane_buf_d2[1]` to `update/level_joined[155]`); met in every mode and corner | met |
-| Hold, FF and SS, 5 ps uncertainty | met | +1.9 ps worst at FF; met in every mode and corner | met |
-| Max transition | 150 ps | no pin over in any mode or corner; worst 133.3 ps at SS | met |
-| Static IR drop | 2% per rail | VDD 1.283%, VSS 1.346%, each at the SRAM row | met |
+| Setup on core_clk, SS, 5% OCV, 30 ps uncertainty | met | +5.6 ps worst at SS (`update/wrapped_flux[13]` to `scan_out[14]`), +9.6 ps between registers; met in every mode and corner | met |
+| Hold, FF and SS, 5 ps uncertainty | met | +0.4 ps worst at FF (a scan shift path into `loader/r_data[127]`); met in every mode and corner | met |
+| Max transition | 150 ps | no pin over in any mode or corner; worst 129.9 ps at SS | met |
+| Static IR drop | 2% per rail | VDD 1.283%, VSS 1.345%, each at the SRAM row | met |
 | Sustained cycles per tile pass (`FIGURE tile_level_cycles`) | at most 4,200 | 3,912 (workload run, 12 passes, 2 levels) | met |
-| Substep cycles at 6, 8 and 10 lanes | 4,096/N + 90 | 709, 535, 431 against 772, 602, 499 | met |
-| Standard cells | about 150,000, corrected from the estimate of about 50,000 | 148,452 synthesized, 169,405 after tree, repair, ties and ECO (area report) | met, see below |
+| Substep cycles at 6, 8 and 10 lanes | 4,096/N + 90 | 709, 535, 431 against 772, 602, 499 (`make lanes`) | met |
+| Standard cells | about 150,000, corrected from the estimate of about 50,000 | 148,452 synthesized, 169,608 after tree, repair, ties, ECO and swaps (threshold report) | met, see below |
 | SRAMs | fourteen 256x64 | fourteen `fakeram_256x64`, seven facing pairs on the south edge | met |
-| Outline and utilization | 4:1 die, 52% at start | 482.76 x 120.69 um die (4:1, `die_area_um2` 58,264.3); 51.90% at start, 58.71% routed (70% allowed) | met |
+| Outline and utilization | 4:1 die, 52% at start | 482.76 x 120.69 um die (4:1, `die_area_um2` 58,264.3); 51.90% at start, 58.74% routed (70% allowed) | met |
 | Scan chains | 16, none mixing clocks | 15 core_clk chains of 1,268 to 1,273 flops, each starting and ending on an ungated flop, 1 of 83 reg_clk flops; the shift check and its self-test pass on the routed netlist | met |
-| SLVT share | at most 25% of cells | 20.51% | met |
-| Hold buffers | under 10% of cell area | 2.61% of cell area | met |
-| Clock pin slew at TT | at most 60 ps at every clock network pin | sign-off: 0 of 19,134 register clock pins over, worst 56.1 ps; own report: 1 of 21,968 network pins over, `conductance/lane[0].gate/icg/CLK` at 70.0 ps (73.0 at SS, 69.1 at FF) | missed, see below |
-| Port registers against the mean arrival | within 30 ps at every corner | 0 of 874 over, none gated: worst 23.5 ps at SS, 17.9 at TT, 17.0 at FF (own report and sign-off) | met |
-| Clock insertion and skew at SS | reduced from r08's 517 ps and 97.8 ps | 585.9 ps mean insertion, 78.5 ps skew | skew met, insertion missed |
+| SLVT share | at most 25% of cells | 20.54% | met |
+| Hold buffers | under 10% of cell area | 2.67% of cell area | met |
+| Clock pin slew at TT | at most 60 ps at every clock network pin | sign-off: 3 of 19,134 register clock pins over, worst `update/south_open[0]` at 71.5 ps; own report: 13 of 21,968 network pins over, worst `clkbuf_leaf_265_core_clk_regs/A` at 76.4 ps | missed |
+| Port registers against the mean arrival | within 30 ps at every corner | 0 of 874 over, none gated: worst 29.3 ps at SS, 21.5 at TT, 17.5 at FF (`update/south_open[0]`, own report and sign-off) | met |
+| Clock insertion and skew at SS | reduced from r08's 517 ps and 97.8 ps | 589.4 ps mean insertion, 78.4 ps skew | skew met, insertion missed |
 | Detailed routing, DRC, LVS | clean | 0 router violations after the ECO; sign-off drc and lvs pass | met |
 | Equivalence, rtl, crossings, gate-level simulation | pass | all four pass | met |
-| Full sign-off in func, capture and shift | SIGNOFF PASS | SIGNOFF PASS (run r12): 29 checks pass; record wrote its 14 figures | met |
-| Revision B ECO | hold 10 ps, transition 100 ps | run rb3 on r12: frozen items kept, 1,137 moved of 3,322 allowed, setup +8.5 ps at SS and hold +6.2 ps at FF in every mode and corner; 5 pins of one net up to 106.0 ps at SS, 3 register clock pins at 60.5 ps at TT | open |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | revision A's built from r12 by `make handoff`, revision B's from rb3 by `make handoff-b`; every view read back, every model arc within 6 ps of flat timing at each corner | met for revision A; revision B's views are of a revision not signed off |
+| Full sign-off in func, capture and shift | SIGNOFF PASS | SIGNOFF FAIL (release run rel1): 29 checks pass, record within 2% of r12's figures; clocks fails at TT | missed |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | built from rel1 by `make handoff-a`; every view read back, every model arc within 5.81 ps of flat timing at SS, 3.73 at TT and 2.47 at FF (limit 10) | built, of a database not signed off |
 
-The clock tree meets sign-off's slew bar at every register clock pin, and
-its skew at SS (78.5 ps) is below r08's 97.8 ps, but two aims are missed.
-First, the clock pin of conductance lane 0's gate reads 70.0 ps at TT: the
-tree stage moved that pin two levels up the tree, which brought the lane's
-registers from 45 ps to 21 ps after the mean, onto a net whose driver
-stands 92 um away. Buffering that wire again at the tree stage was tried
-on r12's placement and left the lane 59 ps late, so it was not taken.
-Run r13 clocked the gate from a tree net within 60 um instead: the pin
-passed on the routed tree, but the run missed timing after the ECO's
-reroute (above), so the item stays in `signoff/pending` as
-`clock_network_slew` after three attempts. Second, the mean insertion at
-SS is 585.9 ps against r08's 517 ps: holding 60 ps at TT took clusters of
-16 and `BUFx12` leaves, one level deeper than r10's tree, whose larger leaf
-buffers loaded their branch nets past the slew limit. Five trees were
-routed (r08, r10, r11, r12, r13) and eleven variants compared at placement (run
-r09); the item stays in `signoff/pending` as `clock_skew`.
+The second table gives revision B, the timing ECO on rel1's revision A,
+against the same run.
+
+| Target | Specification | Measured (run rel1, revision B) | State |
+| --- | --- | --- | --- |
+| Frozen items | outline, pins and their order, SRAMs, power grid, clock tree, scan chains | sign-off frozen: 6 of 6 items unchanged; own check of SRAMs, supply shapes and chain order passes, and its self-test | met |
+| Instances changed | at most 2% moved | 13,430 added, 2,445 resized, 1,134 moved (each by its resizing) of 3,322 allowed | met |
+| Setup at SS | met | +5.7 ps worst; met in every mode and corner | met |
+| Hold, 10 ps uncertainty at SS and FF | met | +5.8 ps worst at FF; met in every mode and corner | met |
+| Max transition | 100 ps on every signal net | 9 pins over at SS, worst `control/_13597_/A` at 113.0 ps (3 at TT and FF) | missed |
+| Clock pin slew | at most 100 ps at SS (own report), 60 ps at TT (sign-off) | own report: 84.3 ps worst at SS; sign-off: 3 of 19,134 register clock pins over 60 ps at TT, worst 69.1 ps | missed at TT |
+| Port registers against the mean arrival | within 30 ps at every corner | `update/south_open[0]` 30.9 ps at SS (own report; sign-off's port skew limit of 45.45 ps passes), 22.8 at TT, 18.6 at FF | missed at SS |
+| SLVT share, hold buffers | at most 25% of cells; under 10% of cell area, both revisions | 19.35% SLVT; hold buffers 3.68% of cell area | met |
+| Scan shift, four-state run | pass | all sixteen chains shift; the four-state run passes | met |
+| Static IR drop | 2% per rail | VDD 1.284%, VSS 1.347% | met |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL (release run rel1): electrical, clocks, record | missed |
+| Hand-off views | as for revision A | built by `make handoff-b`, every view read back, model arcs within 5.88, 3.77 and 2.50 ps at SS, TT and FF | built, of a revision not signed off |
+
+The clock tree's skew at SS (78.4 ps) is below r08's 97.8 ps, but the
+release build misses the 60 ps bar at TT, where r12 met it at every
+register clock pin (worst 56.1 ps) and missed it only at one gate's clock
+pin. On rel1 that gate pin (`conductance/lane[0].gate/icg/CLK`) reads 64.4
+ps. The tree stage had moved it two levels up the tree onto a net whose
+driver stands 92 um away. Buffering that wire again was tried on r12's
+placement and left the lane 59 ps late, and run r13 clocked the gate from a
+tree net within 60 um, which passed the pin but missed timing after the
+ECO's reroute. After these three attempts the item is listed in
+`signoff/pending` as `clock_network_slew`, with rel1's figures. The mean
+insertion at SS is 589.4 ps against r08's 517 ps, since holding 60 ps at
+TT took clusters of 16 and `BUFx12` leaves, one level deeper than r10's
+tree. Five trees were routed (r08, r10, r11, r12, r13) and eleven variants
+compared at placement (run r09), and the item stays in `signoff/pending` as
+`clock_skew`.
 
 The testbench's twelve runs pass, they cover 99.8% of the RTL's lines and
 99.6% of its branches (the coverage check, part of CI). The mutant check of
@@ -126,8 +130,8 @@ behaviour at the ports under the specification's rules:
 | the reset of the update engine's conductance shift held off | its input resets, so the shift clears within three cycles of any reset |
 
 They are weaknesses of the bench at the ports, recorded rather than hidden.
-The release run below was made on commit e4a522f, before the bench change,
-so its mutant figures are r12's.
+The release run rel1 includes the bench change and gives the same 27 of
+30.
 
 The statement of work's figure of about 50,000 standard cells was an
 estimate. The frozen RTL synthesizes to 148,452 cells, and the records of runs
@@ -159,19 +163,20 @@ testbench with its mutant check, the four-state reset run, the constraints
 of the three modes with the crossing entries, the flow from synthesis to a
 routed GDS with its post-route ECO and threshold-swap stages, the scan
 shift check, the clock-tree and area reports, the bump plan of the drop
-analysis, the sign-off of revision A (run r12, SIGNOFF PASS), the hand-off
-views of revision A, the integration notes (`doc/integration.rst`), the
-closure runs r10 to r13 with their records, the revision B ECO script with
-its own checks, run on r10 (run rb2) and on r12 (run rb3), and `make
-signoff` and `make handoff` for both revisions.
+analysis, the revision B ECO script with its own checks, the hand-off views
+of both revisions, the integration notes (`doc/integration.rst`), the
+closure runs r10 to r13 and the revision B runs rb2 to rb4 with their
+records, and `make signoff` and `make handoff` for both revisions, run as
+one command from an empty build folder for Release 1.0 (run rel1).
 
-Open: the one clock network pin over 60 ps at TT (`clock_network_slew`,
-after three attempts, the last the routed run r13) and the insertion delay
-against r08's (`clock_skew`), both in `signoff/pending`; revision B, whose
-run rb3 on r12 missed the slew of one net and three register clock pins at
-TT (`revision_b`); `make signoff` as one command from an empty build
-folder; and Release 1.0. Revision B's hand-off views were built from rb3
-and pass their read-back, but are views of a revision not signed off.
+Open, each in `signoff/pending`:
+
+| Item | Best figure | What limits it |
+| --- | --- | --- |
+| Revision A sign-off (`adonara_fed:clocks`) | SIGNOFF PASS on run r12; on the release run rel1, 3 register clock pins over 60 ps at TT, worst 71.5 ps | the release build's routing differs from r12's, for a cause not found, and its ECO moved one port register onto a leaf 60 um away; not yet attempted |
+| Clock network pins at TT (`clock_network_slew`) | r12: 1 of 21,968 over 60 ps (70.0 ps, a gate's clock pin); rel1: 13, worst 76.4 ps | three attempts on the gate pin; the ECO's full reroute of the clock nets moves the other pins' slews |
+| Clock insertion delay (`clock_skew`) | 585.9 ps at SS on r12, 589.4 on rel1, against r08's 517 ps; skew 78.4 ps, below r08's 97.8 | the one level deeper tree that holds 60 ps at TT on placement estimates |
+| Revision B (`revision_b`) | rel1: setup +5.7 ps and hold +5.8 ps met, 1,134 moved of 3,322; 9 pins up to 113.0 ps at SS, 3 register clock pins at 69.1 ps at TT. Attempts: rb2 on r10, rb3 on r12 (5 pins up to 106.0 ps), rb4 with the clock wires kept (router stopped) | the ECO's full reroute, which moves slew and setup from the repair's estimate and reroutes the frozen tree's wires |
 
 ## Building and testing
 
@@ -219,16 +224,15 @@ so the two never share a phase on the 47 GB build machine. A failing step
 does not stop the others, but a step whose layout failed is not run and
 counts as failed. Each step logs to `build/logs/signoff/`, and
 `SIGNOFF_FLAGS` passes options such as `--record` or `--release` to both
-sign-off runs. It is not part of CI: from the stage times of r12 and rb3,
-the flow to GDS should take about 2.5 hours from an empty build folder and
-the whole command about 5, but it has not been run as one command yet; for run r12 its revision A steps were run from
-one build folder (synthesis to scan insertion kept from r11) as `make
-place`, `make cts` and `make gds`, then `make gds power-sources
-picture-final` with `signoff run signoff/adonara_fed.toml --record`, and
-`clock-final`, `area-final`, `scan-check`, `scan-check-selftest` and `make
-handoff` beside it. Stage times of r12 on 8 threads (12 for detailed
-routing and the ECO): placement 5.8 min, clock tree 7.5, global routing 21,
-detailed routing 43, ECO 49, threshold swap 5.5, final 3.5, sign-off 45.
+sign-off runs. It is not part of CI. For Release 1.0 (run rel1) it ran as
+one command from an empty build folder: phase 1 took 2 h 46 min up to the
+swap stage's failure and, after the fix, 10 min more from that stage,
+phase 2 69 min, phase 3 47 min and phase 4 40 min, on 8 threads (12
+for detailed routing and the ECOs). Stage times of rel1: synthesis 4.8 min,
+power grid 1.7, placement 7.4, clock tree 9.0, global routing 32, detailed
+routing 51 (with a CI run beside it), ECO 55, threshold swap 5.2, final and
+GDS 4.2, revision B's ECO to GDS 69, sign-off 40 (the routing check is the
+longest), revision A's hand-off views 28.
 
 Revision B is a timing ECO on revision A's routed database, which is left
 unchanged. `make signoff-revb` copies that database into
@@ -248,7 +252,8 @@ report with the hold buffers of both revisions, the scan shift check, the
 four-state run and revision B's hand-off views. `make signoff` runs these
 in its phases 2 to 4. It was tried on r08's database (repair only, run
 rb1) and run in full on r10's (run rb2) and r12's (run rb3) final
-databases, with revision A's stages held as built (`make -o final`).
+databases, with revision A's stages held as built (`make -o final`), and
+by `make signoff` on the release build's own revision A (run rel1).
 
 | Target | What it does |
 | --- | --- |
