@@ -381,7 +381,12 @@ repair_timing -setup -setup_margin 20 -max_passes 10
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 
 detailed_placement
-optimize_mirroring
+
+# With FLOW_MIRROR_APART=1 the mirroring step runs after this script, in a
+# process of its own (flow/mirror.tcl)
+if {![info exists ::env(FLOW_MIRROR_APART)] || $::env(FLOW_MIRROR_APART) ne "1"} {
+    optimize_mirroring
+}
 check_placement -verbose
 global_connect
 

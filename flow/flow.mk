@@ -15,9 +15,22 @@ FLOW_RTL_DIR    ?= $(CURDIR)/rtl
 FLOW_THREADS    ?= 8
 FLOW_ROUTE_THREADS ?= 12
 FLOW_ECO_THREADS ?= 12
-FLOW_OPENROAD   := openroad -exit -no_init -threads $(FLOW_THREADS)
+
+# OpenROAD's mirroring step follows the heap's layout, so a stage can write a
+# different database from the same inputs (runs/rp1_repeatability.rst).
+# FLOW_REPEATABLE=1 runs every OpenROAD stage with the address space
+# randomization off and the mirroring step in a process of its own
+# (flow/mirror.tcl). It is off until a whole build has been repeated with it;
+# the stamps hash the runner, so switching it builds every stage again.
+FLOW_REPEATABLE ?= 0
+FLOW_RUNNER     := $(if $(filter 1,$(FLOW_REPEATABLE)),setarch $(shell uname -m) -R)
+FLOW_OPENROAD   := $(FLOW_RUNNER) openroad -exit -no_init -threads $(FLOW_THREADS)
 FLOW_ENV        := PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) \
-                   SYNTH_ODB=$(FLOW_SYNTH)/1_synth.odb QT_QPA_PLATFORM=offscreen
+                   SYNTH_ODB=$(FLOW_SYNTH)/1_synth.odb QT_QPA_PLATFORM=offscreen \
+                   FLOW_MIRROR_APART=$(FLOW_REPEATABLE)
+
+# $(1) database: the mirroring step in a process of its own, with FLOW_REPEATABLE=1
+flow_mirror = $(if $(filter 1,$(FLOW_REPEATABLE)),$(FLOW_ENV) MIRROR_ODB=$(1) $(FLOW_OPENROAD) flow/mirror.tcl &&)
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 # DFFHQx4 has no scan twin.
@@ -33,7 +46,7 @@ FLOW_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # $(1) stage, $(2) input files, $(3) command, $(4) settings hashed with the files
 define flow_stage
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
-	@hash=$$( (cat $(2); echo '$(4)') | sha256sum | cut -d' ' -f1); \
+	@hash=$$( (cat $(2); echo '$(4)'$(if $(FLOW_RUNNER),; echo '$(FLOW_RUNNER)')) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(FLOW_BUILD)/$(1).stamp ] && [ "$$hash" = "$$(cat $(FLOW_BUILD)/$(1).stamp)" ]; then \
 	    echo "$(1): up to date"; \
 	else \
@@ -90,8 +103,9 @@ scan: pdn
 
 place: scan
 	$(call flow_stage,7_place,$(FLOW_BUILD)/6_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl \
-	    flow/timing.tcl $(FLOW_SDC), \
+	    flow/mirror.tcl flow/timing.tcl $(FLOW_SDC), \
 	    $(FLOW_ENV) $(FLOW_OPENROAD) flow/place.tcl && \
+	    $(call flow_mirror,$(FLOW_BUILD)/7_place.odb) \
 	    $(FLOW_ENV) CHECK_ODB=$(FLOW_BUILD)/7_place.odb $(FLOW_OPENROAD) flow/checks.tcl)
 
 # ------------------------------------------------------------------------------
@@ -99,8 +113,8 @@ place: scan
 # ------------------------------------------------------------------------------
 
 cts: place
-	$(call flow_stage,8_cts,$(FLOW_BUILD)/7_place.odb flow/cts.tcl flow/timing.tcl $(FLOW_SDC), \
-	    $(FLOW_ENV) $(FLOW_OPENROAD) flow/cts.tcl)
+	$(call flow_stage,8_cts,$(FLOW_BUILD)/7_place.odb flow/cts.tcl flow/mirror.tcl flow/timing.tcl $(FLOW_SDC), \
+	    $(FLOW_ENV) $(FLOW_OPENROAD) flow/cts.tcl $(if $(filter 1,$(FLOW_REPEATABLE)),&& $(call flow_mirror,$(FLOW_BUILD)/8_cts.odb) true))
 
 grt: cts
 	$(call flow_stage,9_grt,$(FLOW_BUILD)/8_cts.odb flow/grt.tcl flow/timing.tcl $(FLOW_SDC), \
@@ -108,7 +122,7 @@ grt: cts
 
 route: grt
 	$(call flow_stage,10_route,$(FLOW_BUILD)/9_grt.odb flow/route.tcl flow/fillers.tcl flow/timing.tcl $(FLOW_SDC), \
-	    $(FLOW_ENV) openroad -exit -no_init -threads $(FLOW_ROUTE_THREADS) flow/route.tcl)
+	    $(FLOW_ENV) $(FLOW_RUNNER) openroad -exit -no_init -threads $(FLOW_ROUTE_THREADS) flow/route.tcl)
 
 # Repair on extracted parasitics, then an incremental route. Each ECO_* value
 # left empty takes revision A's default in eco.tcl.
@@ -117,7 +131,7 @@ FLOW_ECO_VARS   := $(foreach name,ECO_INPUT_ODB ECO_OUTPUT_ODB ECO_SDC ECO_SETUP
 
 eco: route
 	$(call flow_stage,10_eco,$(FLOW_BUILD)/10_route.odb flow/eco.tcl flow/port_clocks.tcl flow/fillers.tcl flow/timing.tcl $(FLOW_SDC), \
-	    $(FLOW_ENV) $(FLOW_ECO_VARS) openroad -exit -no_init -threads $(FLOW_ECO_THREADS) flow/eco.tcl, \
+	    $(FLOW_ENV) $(FLOW_ECO_VARS) $(FLOW_RUNNER) openroad -exit -no_init -threads $(FLOW_ECO_THREADS) flow/eco.tcl, \
 	    $(FLOW_ECO_VARS))
 
 # Threshold swaps for the last few setup misses, with no new placement or routing

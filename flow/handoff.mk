@@ -25,7 +25,7 @@ HANDOFF_TOLERANCE_PS ?= 10
 
 HANDOFF_PYTHON   ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-HANDOFF_OPENROAD := openroad -exit -no_init -threads $(HANDOFF_THREADS)
+HANDOFF_OPENROAD := $(FLOW_RUNNER) openroad -exit -no_init -threads $(HANDOFF_THREADS)
 HANDOFF_STA      := sta -no_init -exit -threads $(HANDOFF_THREADS)
 HANDOFF_ENV      := PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
                     HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)) \

@@ -153,7 +153,12 @@ repair_timing -setup -setup_margin 20 -max_passes 10
 # ------------------------------------------------------------------------------
 
 detailed_placement
-optimize_mirroring
+
+# With FLOW_MIRROR_APART=1 the mirroring step runs after this script, in a
+# process of its own (flow/mirror.tcl)
+if {![info exists ::env(FLOW_MIRROR_APART)] || $::env(FLOW_MIRROR_APART) ne "1"} {
+    optimize_mirroring
+}
 
 # Port and repair buffers take their supplies
 global_connect

@@ -56,10 +56,10 @@ revb-eco: revb-start
 	@test -f flow/eco.tcl || { echo "revb-eco: flow/eco.tcl, the post-route ECO stage, is missing"; exit 1; }
 	$(call flow_stage,10_eco,$(REVB_BUILD)/10_start.odb flow/eco.tcl flow/eco_slew.tcl flow/port_clocks.tcl flow/fillers.tcl \
 	    flow/timing.tcl $(FLOW_SDC) $(REVB_SDC), \
-	    $(REVB_ENV) $(REVB_ECO_VARS) ECO_STEP=repair openroad -exit -no_init -threads $(REVB_THREADS) flow/eco.tcl && \
+	    $(REVB_ENV) $(REVB_ECO_VARS) ECO_STEP=repair $(FLOW_RUNNER) openroad -exit -no_init -threads $(REVB_THREADS) flow/eco.tcl && \
 	    $(REVB_ENV) $(REVB_ECO_VARS) ECO_SLEW2_MARGIN=20 ECO_SLEW2_LAYER=M2 \
-	        openroad -exit -no_init -threads $(REVB_THREADS) flow/eco_slew.tcl && \
-	    $(REVB_ENV) $(REVB_ECO_VARS) ECO_STEP=route openroad -exit -no_init -threads $(REVB_THREADS) flow/eco.tcl, \
+	        $(FLOW_RUNNER) openroad -exit -no_init -threads $(REVB_THREADS) flow/eco_slew.tcl && \
+	    $(REVB_ENV) $(REVB_ECO_VARS) ECO_STEP=route $(FLOW_RUNNER) openroad -exit -no_init -threads $(REVB_THREADS) flow/eco.tcl, \
 	    $(REVB_ECO_VARS) ECO_SLEW2_MARGIN=20 ECO_SLEW2_LAYER=M2)
 
 revb-vt: revb-eco

@@ -342,10 +342,20 @@ by `make signoff` on the release build's own revision A (run rel1).
 Each flow stage reruns only when the content of its inputs changes. `build/`
 may be a link to a cache folder.
 
+A stage can write a different database from the same inputs, since
+OpenROAD's mirroring step orders tied nets by their addresses (probe rp1,
+`runs/rp1_repeatability.rst`). `FLOW_REPEATABLE=1` on make's command line
+runs every OpenROAD stage with the address space randomization off
+(`setarch -R`) and each mirroring step in a process of its own
+(`flow/mirror.tcl`); with it two clean checkouts wrote the same placement
+and clock tree databases. It is off by default, because no build with it
+has yet run past the clock tree or been signed off.
+
 The project needs these tools, all as installed on the build machine:
 `signoff` (the sign-off command, which alone decides sign-off),
 OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, OpenROAD,
-Yosys with `read_slang`, Verilator, Icarus Verilog, and Python 3 with NumPy.
+Yosys with `read_slang`, Verilator, Icarus Verilog, and Python 3 with NumPy;
+`FLOW_REPEATABLE=1` also needs `setarch` (util-linux).
 
 ## Layout of the repository
 
