@@ -57,8 +57,8 @@ y = 20, 60 and 100 um, each row carrying both rails alternately every 20 um
 along x (35 VDD and 34 VSS bumps), each bump feeding the M9 straps under its
 pad, and with each SRAM taken at 3 mW. A chip lattice that is coarser than
 this, or that feeds the straps from fewer points, must be analysed again at
-the chip level, because the worst drop sits at the SRAM row. Run r14 read
-1.28% on VDD and 1.34% on VSS, each at the SRAM row, against the limit of
+the chip level, because the worst drop sits at the SRAM row. Release run rel2 read
+1.28% on VDD and 1.35% on VSS, each at the SRAM row, against the limit of
 2%. The SRAM's share of the current (3 mW each) is an estimate.
 
 3 Clocks
@@ -67,29 +67,28 @@ the chip level, because the worst drop sits at the SRAM row. Run r14 read
 Both clocks enter on the west edge. Each has its own tree inside the block,
 balanced to the mean arrival of its registers, and the SRAM clock pins hang
 on the register tree. The chip must budget the insertion delay below
-between its clock source and the block's registers (run r14, extracted
+between its clock source and the block's registers (release run rel2, extracted
 parasitics, mode ``func``, ``flow/report_clock.tcl``).
 
 ============ ======== ======== ======== ==================== ============
 Clock        SS (ps)  TT (ps)  FF (ps)  Period in ``func``   Skew at SS
 ============ ======== ======== ======== ==================== ============
-core_clk     589      443      361      909 ps               79 ps
-reg_clk      66       48       38       10 ns                3 ps
+core_clk     585      440      359      909 ps               77 ps
+reg_clk      65       48       38       10 ns                3 ps
 ============ ======== ======== ======== ==================== ============
 
 The insertion delay is the mean arrival at the clock's register clock pins.
 Registers on port paths, the ends of the scan chains among them, are on
-ungated leaves. In run r14 all 874 port registers arrive within 30 ps of
-the mean at every corner (worst 25.1 ps at SS, 17.7 ps at TT and 16.3 ps
+ungated leaves. In run rel2 all 874 port registers arrive within 30 ps of
+the mean at every corner (worst 25.1 ps at SS, 17.4 ps at TT and 15.7 ps
 at FF), as the port budgets of section 5 assume.
 
-Every register clock pin of run r14 is within the sign-off bar of 60 ps
-of slew at TT (worst 54.1 ps), and revision A is signed off on that run.
-Eleven pins inside the tree, ten leaf buffer inputs and one clock gate's
-clock pin, read up to 77.2 ps at TT; setup and hold inside the block,
-timed with those slews, are met at every corner. Revision A of release
-1.0 (run rel1) missed the bar on three register clock pins and is not
-signed off.
+Every register clock pin of release run rel2 is within the sign-off bar
+of 60 ps of slew at TT (worst 53.2 ps), and revision A is signed off on
+that run. One pin inside the tree, a clock gate's clock pin, reads 67.2
+ps at TT; setup and hold inside the block, timed with that slew, are met
+at every corner. Revision A of release 1.0 (run rel1) missed the bar on
+three register clock pins and is not signed off.
 
 ``core_clk`` and ``reg_clk`` are asynchronous. Every crossing between them
 passes a two-flop synchronizer or is held by a synchronized handshake, so
@@ -139,7 +138,7 @@ Ports                               Budget    Assumption outside the block
 Registers on port paths sit on ungated clock leaves and are meant to arrive
 within 30 ps of their clock's mean arrival at every corner, so that the
 budgets hold at the pins to within that skew (section 3 gives the figures
-of run r14).
+of run rel2).
 
 6 Test
 ======
@@ -198,7 +197,7 @@ SDC, by mode      the block's constraints with the mode fixed, written by
 
 The Liberty models carry no derates: the chip applies its own 5% OCV, and
 10% on the SRAMs. They hold the late clock-to-output delay only, so an
-output hold check at the chip reads up to 36 ps optimistic at SS (run r14: 35.4 ps) against
+output hold check at the chip reads up to 36 ps optimistic at SS (run rel2: 36.8 ps) against
 flat timing. A reset pin's arc in the model is an ordinary setup arc, and
 the chip must restate the reset's bound.
 

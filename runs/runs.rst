@@ -64,7 +64,7 @@ rel1  e4a522f  global route +5.65     0           +1.75  0         --     148,45
 rel1  e4a522f  ECO routed   +0.5      0           -0.6   0         0      148,452      32,826
 rel1  09106f7  swap         +7.5      0           +0.4   --        0      148,452      32,826
 rel1  09106f7  sign-off     +5.62     --          +0.40  --        0      148,452      32,826
-rel1  09106f7  B ECO on rel1 -2.6      --          +5.8   --        0      148,452      33,973
+rel1  09106f7  B ECO rel1   -2.6      --          +5.8   --        0      148,452      33,973
 rel1  09106f7  B swap       +5.7      0           +5.8   --        0      148,452      33,973
 rel1  09106f7  B sign-off   +5.68     --          +5.81  --        0      148,452      33,973
 r14   a809aec  ECO routed   +2.5      0           -1.3   0         0      148,452      32,826
@@ -73,6 +73,15 @@ r14   cade1ea  sign-off     +2.48     --          +1.86  --        0      148,45
 r14   cade1ea  B ECO on r14 -21.3     --          +3.9   --        0      148,452      33,995
 r14   cade1ea  B swap       +2.2      0           +3.9   --        0      148,452      33,995
 r14   cade1ea  B sign-off   +2.17     --          +3.89  --        0      148,452      33,995
+rel2  11caa26  placement    +29.7     0           --     --        --     148,452      31,617
+rel2  11caa26  clock tree   +17.99    0           +3.00  --        --     148,452      32,254
+rel2  11caa26  global route +7.37     0           +1.71  0         --     148,452      32,380
+rel2  11caa26  ECO routed   -7.0      --          +0.9   0         0      148,452      32,815
+rel2  11caa26  swap         +4.3      0           +0.9   --        0      148,452      32,815
+rel2  11caa26  sign-off     +4.27     --          +0.94  --        0      148,452      32,815
+rel2  11caa26  B ECO rel2   -13.3     --          +5.5   --        0      148,452      33,967
+rel2  11caa26  B swap       +3.4      0           +5.5   --        0      148,452      33,967
+rel2  11caa26  B sign-off   +3.43     --          +5.55  --        1      148,452      33,967
 ===== ======== ============ ========= =========== ====== ========= ====== ============ ==========
 
 The r10 sign-off row passes setup and hold in every mode and corner; its
@@ -99,7 +108,12 @@ revision B ECO on rel1's own revision A. Run r14 ran the ECO again on
 rel1's routed revision A with port registers moved to the leaf that adds
 the least wire (``r14_port_leaves.rst``); its sign-off row reads SIGNOFF
 PASS, and so does its revision B row, the ECO with the second slew repair
-on r14's revision A.
+on r14's revision A. Run rel2 is Release 1.1, both revisions from an
+empty build folder by one ``make signoff SIGNOFF_FLAGS=--release`` on
+commit 11caa26 (``rel2_release.rst``); its rows are ``signoff run
+--release``, and its B sign-off row fails the routing check on one
+spacing violation. Probe rp1 (``rp1_repeatability.rst``) finds why a stage
+writes a different database from the same inputs.
 
 Cells are those of the synthesized netlist. Area is the design area that
 OpenROAD reports after placement (cells, taps and macros), or the synthesized

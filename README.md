@@ -15,110 +15,84 @@ register, are in `doc/`.
 
 ## Status
 
-### Revision A: SIGNOFF PASS (run r14)
+### Release 1.1: revision A SIGNOFF PASS, revision B SIGNOFF FAIL (run rel2)
 
-Revision A reads SIGNOFF PASS on run r14: `signoff run
-signoff/adonara_fed.toml -j 8 --record` passed 29 checks in the modes
-func, capture and shift at SS, TT and FF, and wrote its figures to
-`runs/signoff.csv` (record: `runs/r14_port_leaves.rst`). Its database
-comes from the flow of commit 73fe9fd (the ECO's new port-register step is
-commit a809aec); the sign-off run is on commit cade1ea, which removed the pending row that the
-fix cleared, and no later commit changes a stage of revision A. Run r14
-was built in a build folder that held the release run rel1's stages: every
-stage up to the detailed route had the same input content as in rel1, so
-`make` ran the ECO, the threshold swap, the final stage and the GDS again.
-It is therefore not a run of `make signoff` from an empty build folder,
-and since rel1 showed that global routing can come out differently from
-the same inputs (below), a build from empty is not known to give the same
-result.
+Release 1.1 is commit 11caa26. One `make signoff SIGNOFF_FLAGS=--release`
+built both revisions from a clean clone, with the build folder empty at the
+start, and ran `signoff run --release` on each configuration, in one run
+of 5 h 45 min with no restart (run rel2, `runs/rel2_release.rst`).
 
-The one check that failed on the release run, clocks at TT, failed on
-three register clock pins of one `BUFx8` leaf, onto which the ECO had
-moved four port registers from up to 60 um away: its port-register step
-took the leaf nearest the mean arrival wherever it stood, and the leaf's
-routed wire grew from 27.6 um (run r12) to 138.4 um. The step now takes,
-of the leaves within 12.5 ps of the mean, the one that the register joins
-with the least wire (commit a809aec). On r14 every moved register's leaf
-driver stands within 37 um, no register clock pin is over 60 ps at TT
-(worst 54.1 ps), and all 874 port registers lie within 25.1 ps of the mean
-at SS, 17.7 at TT and 16.3 at FF.
+- Revision A reads SIGNOFF PASS: 30 checks pass in the modes func,
+  capture and shift at SS, TT and FF, record among them (every figure
+  within 2% of run r14's row in `runs/signoff.csv`). Setup +4.3 ps at SS,
+  hold +0.9 ps at FF, no register clock pin over 60 ps at TT (worst 53.2
+  ps).
+- Revision B reads SIGNOFF FAIL: 30 checks pass, frozen (6 of 6), the
+  `cells_moved` goal (1,107 of 3,322), slack (setup +3.4 ps at SS, hold
+  +5.5 ps at FF with 10 ps of uncertainty), electrical (worst 90.1 ps
+  against 100) and record among them, and one fails: routing, on one M3
+  corner-spacing violation between two signal nets at (387.675, 52.404)
+  um that the ECO's detailed route did not report (it ended with 0
+  violations). Revision B is signed off on run r14 only; the release
+  build's revision B is not.
 
-### Revision B: SIGNOFF PASS (run r14)
-
-Revision B, the timing ECO on r14's signed-off revision A, reads SIGNOFF
-PASS on the same run: `signoff run signoff/adonara_fed_revb.toml -j 8
---record` passed 30 checks, frozen (6 of 6 items) and the `cells_moved`
-goal (1,129 of 3,322) among them, and added revision B's figures to
-`runs/signoff.csv`. It ran `make revb-gds` on commit cade1ea. On the
-release run its reroute had laid one long net on M2 and M4, whose loads
-read up to 113.0 ps at SS against 100 where the repair had estimated 65.9
-ps. The ECO now repairs the slew a second time between its repair and its
-route, with every net estimated at M2's resistance (`flow/eco_slew.tcl`,
-commit ee83ff7): 215 buffers, after which the reroute left no pin over 100
-ps (worst 86.8 ps).
+A release run cannot record, so `runs/signoff.csv` keeps the rows that
+run r14 wrote with `signoff run --record` on the same flow; r14 signed off
+both revisions too (`runs/r14_port_leaves.rst`). The release build did not
+repeat r14's layout: the clock tree stage's mirroring step gave a different
+database from the same placement, because OpenROAD orders tied nets there
+by their addresses, which change from run to run (probe rp1,
+`runs/rp1_repeatability.rst`). rel2's detailed route gave the branch net
+`clknet_5_18_0_core_clk_regs` r12's shape again, so the own clock report
+fails at TT on one pin, the gate pin `conductance/lane[0].gate/icg/CLK` at
+67.2 ps, against eleven on r14. Commit f934183, after the release, adds
+`FLOW_REPEATABLE=1` (off by default), with which two clean checkouts wrote
+the same placement and clock tree; no whole build has run with it.
 
 ### Release 1.0
 
-Release 1.0 is commit 09106f7. One `make signoff SIGNOFF_FLAGS=--release`
-built both revisions from a clean clone, with the build folder empty at the
-start, and ran `signoff run --release` on each configuration (run rel1,
-`runs/rel1_release.rst`). Neither revision is signed off at this release.
-
-- Revision A reads SIGNOFF FAIL in the release run. 29 checks pass in the
-  modes func, capture and shift at SS, TT and FF, record among them (every
-  figure within 2% of run r12's), and one fails: clocks, on 3 of 19,134
-  register clock pins over 60 ps at TT, the worst
-  `update/south_open[0]` at 71.5 ps.
-- Revision B reads SIGNOFF FAIL in the release run. 28 checks pass, frozen
-  and the `cells_moved` goal among them, and three fail: electrical, on 9
-  pins over 100 ps at SS (worst `control/_13597_/A` at 113.0 ps), clocks,
-  on 3 register clock pins over 60 ps at TT (69.1 ps), and record, since
-  `runs/signoff.csv` had no row for revision B.
-
-Run r12 had read SIGNOFF PASS with the same RTL and the same flow stages up
-to the threshold swap. The release build gave r12's synthesized netlist
-byte for byte and r12's clock tree figures, but from global routing on its
-results differ from r12's, and the cause was not found. Its detailed route
-and the ECO's full reroute laid the wire of the branch net
-`clknet_5_18_0_core_clk_regs` so that its 19 leaf buffer inputs read up to
-76.4 ps at TT (the same cells at the same places as on r12, where they
-read under 60), and the ECO moved the port register `update/south_open[0]`
-onto a leaf whose `BUFx8` driver stands 60 um away, which gives its clock
-pin 71.5 ps. The first start of the release command, on commit e4a522f,
-stopped at the threshold-swap stage with hold 0.6 ps short on two scan
-paths that held only RVT hold buffers. The stage's hold step now slows the
-launch register (commits 5149f1d and 09106f7), and the command was
-started again in the same build folder, where every stage up to the ECO
-was up to date.
+Release 1.0 is commit 09106f7 (run rel1, `runs/rel1_release.rst`), the
+first `make signoff SIGNOFF_FLAGS=--release` from an empty build folder.
+Neither revision was signed off at it: revision A failed clocks (3 of
+19,134 register clock pins over 60 ps at TT, worst 71.5 ps, on a leaf onto
+which the ECO had moved port registers from up to 60 um away), and
+revision B failed electrical (9 pins over 100 ps at SS, worst 113.0 ps, on
+a net that the ECO's full reroute had laid on M2 and M4), clocks and
+record. Run r14 fixed both causes: the ECO's port-register step takes, of
+the leaves within 12.5 ps of the mean, the one that the register joins
+with the least wire (commit a809aec), and revision B's ECO repairs the
+slew a second time with every net estimated at M2's resistance
+(`flow/eco_slew.tcl`, commit ee83ff7).
 
 The first table gives the targets of the statement of work for revision A
-against run r14 (database from commit 73fe9fd, sign-off on cade1ea) and the
-project's own reports on the same database.
+against release run rel2 (commit 11caa26, `signoff run --release`) and
+the project's own reports on the same database.
 
-| Target | Specification | Measured (run r14) | State |
+| Target | Specification | Measured (run rel2) | State |
 | --- | --- | --- | --- |
-| Setup on core_clk, SS, 5% OCV, 30 ps uncertainty | met | +2.5 ps worst at SS (`register_port/request_addr[3]` to `control/core_rdata[10]`), +7.2 ps on the outputs (`scan_out[14]`); met in every mode and corner | met |
-| Hold, FF and SS, 5 ps uncertainty | met | +1.9 ps worst at FF (`loader/wr_data[128]` into an SRAM's `wd_in[0]`); met in every mode and corner | met |
-| Max transition | 150 ps | no pin over in any mode or corner; worst 131.2 ps at SS | met |
-| Static IR drop | 2% per rail | VDD 1.283%, VSS 1.345%, each at the SRAM row | met |
+| Setup on core_clk, SS, 5% OCV, 30 ps uncertainty | met | +4.3 ps worst at SS (`crossbar/lane_buf_d2[1]` to `update/level_joined[144]`), +27.4 ps on the outputs (`scan_out[14]`); met in every mode and corner | met |
+| Hold, FF and SS, 5 ps uncertainty | met | +0.9 ps worst at FF (a scan shift path from `update/lwr_data[56]` into `loader/r_data[15]`); met in every mode and corner | met |
+| Max transition | 150 ps | no pin over in any mode or corner; worst 131.6 ps at SS | met |
+| Static IR drop | 2% per rail | VDD 1.283%, VSS 1.346%, each at the SRAM row | met |
 | Sustained cycles per tile pass (`FIGURE tile_level_cycles`) | at most 4,200 | 3,912 (workload run, 12 passes, 2 levels) | met |
 | Substep cycles at 6, 8 and 10 lanes | 4,096/N + 90 | 709, 535, 431 against 772, 602, 499 (`make lanes`) | met |
-| Standard cells | about 150,000, corrected from the estimate of about 50,000 | 148,452 synthesized, 169,605 after tree, repair, ties, ECO and swaps (threshold report) | met, see below |
+| Standard cells | about 150,000, corrected from the estimate of about 50,000 | 148,452 synthesized, 169,441 after tree, repair, ties, ECO and swaps (threshold report) | met, see below |
 | SRAMs | fourteen 256x64 | fourteen `fakeram_256x64`, seven facing pairs on the south edge | met |
-| Outline and utilization | 4:1 die, 52% at start | 482.76 x 120.69 um die (4:1, `die_area_um2` 58,264.3); 51.90% at start, 58.74% routed (70% allowed) | met |
+| Outline and utilization | 4:1 die, 52% at start | 482.76 x 120.69 um die (4:1, `die_area_um2` 58,264.3); 51.90% at start, 58.72% routed (70% allowed) | met |
 | Scan chains | 16, none mixing clocks | 15 core_clk chains of 1,268 to 1,273 flops, each starting and ending on an ungated flop, 1 of 83 reg_clk flops; the shift check and its self-test pass on the routed netlist | met |
-| SLVT share | at most 25% of cells | 20.53% | met |
-| Hold buffers | under 10% of cell area | 2.67% of cell area | met |
-| Clock pin slew at TT | at most 60 ps at every clock network pin | sign-off: 0 of 19,134 register clock pins over, worst 54.1 ps; own report: 11 of 21,968 network pins over, worst `clkbuf_leaf_265_core_clk_regs/A` at 77.2 ps (ten leaf buffer inputs of one branch net and the gate pin `conductance/lane[0].gate/icg/CLK` at 65.1 ps) | missed on network pins |
-| Port registers against the mean arrival | within 30 ps at every corner | 0 of 874 over, none gated: worst 25.1 ps at SS, 17.7 at TT, 16.3 at FF (own report and sign-off) | met |
-| Clock insertion and skew at SS | reduced from r08's 517 ps and 97.8 ps | 588.8 ps mean insertion, 79.4 ps skew | skew met, insertion missed |
+| SLVT share | at most 25% of cells | 20.50% | met |
+| Hold buffers | under 10% of cell area | 2.62% of cell area | met |
+| Clock pin slew at TT | at most 60 ps at every clock network pin | sign-off: 0 of 19,134 register clock pins over, worst 53.2 ps; own report: 1 of 21,968 network pins over, the gate pin `conductance/lane[0].gate/icg/CLK` at 67.2 ps | missed on network pins |
+| Port registers against the mean arrival | within 30 ps at every corner | 0 of 874 over, none gated: worst 25.1 ps at SS, 17.4 at TT, 15.7 at FF (own report and sign-off) | met |
+| Clock insertion and skew at SS | reduced from r08's 517 ps and 97.8 ps | 585.2 ps mean insertion, 76.7 ps skew | skew met, insertion missed |
 | Detailed routing, DRC, LVS | clean | 0 router violations after the ECO; sign-off drc and lvs pass | met |
 | Equivalence, rtl, crossings, gate-level simulation | pass | all four pass | met |
-| Full sign-off in func, capture and shift | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded in `runs/signoff.csv` | met |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | built from r14 by `make handoff-a`; every view read back, every model arc within 6.03 ps of flat timing at SS, 3.88 at TT and 2.56 at FF (limit 10) | met |
+| Full sign-off in func, capture and shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `signoff run --release`; record within 2% of run r14's row in `runs/signoff.csv` | met |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | built from rel2 by `make handoff-a`; every view read back, every model arc within 5.95 ps of flat timing at SS, 3.86 at TT and 2.57 at FF (limit 10) | met |
 
 The second table gives revision B, the timing ECO on r14's revision A,
-against the same run.
+against run r14, on which it is signed off and recorded (the release
+build's revision B fails routing, above).
 
 | Target | Specification | Measured (run r14, revision B) | State |
 | --- | --- | --- | --- |
@@ -135,22 +109,23 @@ against the same run.
 | Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, recorded in `runs/signoff.csv` | met |
 | Hand-off views | as for revision A | built by `make handoff-b`, every view read back, model arcs within 6.09, 3.92 and 2.60 ps at SS, TT and FF | met |
 
-The clock tree's skew at SS (79.4 ps on r14) is below r08's 97.8 ps.
-Sign-off's bar of 60 ps at TT holds at every register clock pin on r14,
-but the project's own clock report applies it to every network pin and
-fails on eleven. Ten are the leaf buffer inputs of the branch net
-`clknet_5_18_0_core_clk_regs` (up to 77.2 ps), whose routed wire on rel1
-and r14 has the length, layers, capacitance and resistance of r12's, where
-the same inputs read at most 48.5 ps: the distribution of its resistance,
-which the ECO's full reroute sets, differs, and was not analysed further.
-The eleventh is the gate pin `conductance/lane[0].gate/icg/CLK` at 65.1
-ps (70.0 on r12), which the tree stage had moved two levels up the tree
-onto a net whose driver stands 92 um away. Buffering that wire again was
-tried on r12's placement and left the lane 59 ps late, and run r13 clocked
-the gate from a tree net within 60 um, which passed the pin but missed
-timing after the ECO's reroute. After these three attempts the item is
-listed in `signoff/pending` as `clock_network_slew`, with r14's figures.
-The mean insertion at SS is 588.8 ps against r08's 517 ps, since holding
+The clock tree's skew at SS (76.7 ps on rel2) is below r08's 97.8 ps.
+Sign-off's bar of 60 ps at TT holds at every register clock pin, but the
+project's own clock report applies it to every network pin and fails on
+one on rel2: the gate pin `conductance/lane[0].gate/icg/CLK` at 67.2 ps
+(70.0 on r12, 65.1 on r14), which the tree stage had moved two levels up
+the tree onto a net whose driver stands 92 um away. Buffering that wire
+again was tried on r12's placement and left the lane 59 ps late, and run
+r13 clocked the gate from a tree net within 60 um, which passed the pin
+but missed timing after the ECO's reroute. After these three attempts the
+item is listed in `signoff/pending` as `clock_network_slew`. On r14 ten
+more pins failed, the leaf buffer inputs of the branch net
+`clknet_5_18_0_core_clk_regs` (up to 77.2 ps): its wire there had the
+length and total resistance of r12's, but its detailed route, before the
+ECO, already gave the farthest leaf an Elmore delay of 6.6 ps against 3.1
+ps on r12 and 3.0 ps on rel2, so the route's shape of that net, which
+follows the layout's run-to-run variation (probe rp1), decides those pins.
+The mean insertion at SS is 585.2 ps against r08's 517 ps, since holding
 60 ps at TT took clusters of 16 and `BUFx12` leaves, one level deeper than
 r10's tree. Five trees were routed (r08, r10, r11, r12, r13) and eleven
 variants compared at placement (run r09), and the item stays in
@@ -214,24 +189,29 @@ analysis, the revision B ECO script with its own checks, the hand-off views
 of both revisions, the integration notes (`doc/integration.rst`), the
 closure runs r10 to r14 and the revision B runs rb2 to rb4 with their
 records, `make signoff` and `make handoff` for both revisions, run as one
-command from an empty build folder for Release 1.0 (run rel1), and the
-sign-off of both revisions (SIGNOFF PASS, run r14).
+command from an empty build folder for Release 1.0 (run rel1) and Release
+1.1 (run rel2), and the sign-off of both revisions (SIGNOFF PASS on run
+r14, recorded, and in the release run rel2).
 
 Open, each in `signoff/pending`:
 
 | Item | Best figure | What limits it |
 | --- | --- | --- |
-| Clock network pins at TT (`clock_network_slew`) | r12: 1 of 21,968 over 60 ps (70.0 ps, a gate's clock pin); r14: 11, worst 77.2 ps, none a register's | three attempts on the gate pin; the ECO's full reroute of the clock nets sets the branch net's wire |
-| Clock insertion delay (`clock_skew`) | 585.9 ps at SS on r12, 588.8 on r14, against r08's 517 ps; skew 79.4 ps, below r08's 97.8 | the one level deeper tree that holds 60 ps at TT on placement estimates |
+| Clock network pins at TT (`clock_network_slew`) | rel2: 1 of 21,968 over 60 ps, the gate pin `conductance/lane[0].gate/icg/CLK` at 67.2 ps (r12 70.0, r14 65.1 with ten leaf inputs more, up to 77.2) | three attempts on the gate pin; the detailed route's shape of one branch net, which varies from run to run, decides ten more pins |
+| Clock insertion delay (`clock_skew`) | 585.2 ps at SS on rel2 (r12 585.9, r14 588.8), against r08's 517 ps; skew 76.7 ps, below r08's 97.8 | the one level deeper tree that holds 60 ps at TT on placement estimates |
 
-Also open, outside `signoff/pending`: `make signoff` has not given SIGNOFF
-PASS as one command from an empty build folder. Run r14 reused rel1's
-stages up to the detailed route by their content stamps, and rel1 itself
-differed from r12 from global routing on with the same inputs, for a cause
-not found. Weaknesses listed: the ECO's full reroute moves setup from the
-repair's estimate (by 30 ps in r14's revision B, which the swap stage
-recovered with 39 SLVT swaps); six mutant survivors (above); 37 rtl
-compare points rest on random runs.
+Also open, outside `signoff/pending`: the flow does not repeat its
+layout byte for byte. The same inputs gave rel1 and rel2 different clock
+tree databases, and r12, r13 and a CI run a different placement from
+rel1 and rel2, because OpenROAD's mirroring step orders tied nets by their
+addresses (probe rp1). `FLOW_REPEATABLE=1` (commit f934183) made the
+placement and clock tree repeat in two clean checkouts; a whole build with
+it, and its sign-off, have not been run, so it is off by default.
+Weaknesses listed: the ECO's full reroute moves setup from the repair's
+estimate (by 25.5 ps in rel2's revision B, which the swap stage recovered
+with 30 SLVT swaps); six mutant survivors (above); 37 rtl compare points
+rest on random runs. Revision B of the release build fails sign-off's
+routing check on one M3 corner-spacing violation, not yet repaired.
 
 ## Building and testing
 
