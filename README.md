@@ -11,7 +11,7 @@ register port on its own 100 MHz clock. The Adonara-FED design
 specification and the interface document, which gives every port and
 register, are in `doc/`.
 
-![Routed layout of revision A, run r14: the SRAM row on the south edge, logic above, made by make picture-final](runs/routed.png)
+![Routed layout of revision A, release run rel2: the SRAM row on the south edge, logic above, made by make picture-final](runs/routed.png)
 
 ## Status
 
