@@ -57,7 +57,7 @@ y = 20, 60 and 100 um, each row carrying both rails alternately every 20 um
 along x (35 VDD and 34 VSS bumps), each bump feeding the M9 straps under its
 pad, and with each SRAM taken at 3 mW. A chip lattice that is coarser than
 this, or that feeds the straps from fewer points, must be analysed again at
-the chip level, because the worst drop sits at the SRAM row. Release run rel2 read
+the chip level, because the worst drop sits at the SRAM row. Release run rel3 read
 1.28% on VDD and 1.35% on VSS, each at the SRAM row, against the limit of
 2%. The SRAM's share of the current (3 mW each) is an estimate.
 
@@ -67,25 +67,25 @@ the chip level, because the worst drop sits at the SRAM row. Release run rel2 re
 Both clocks enter on the west edge. Each has its own tree inside the block,
 balanced to the mean arrival of its registers, and the SRAM clock pins hang
 on the register tree. The chip must budget the insertion delay below
-between its clock source and the block's registers (release run rel2, extracted
+between its clock source and the block's registers (release run rel3, extracted
 parasitics, mode ``func``, ``flow/report_clock.tcl``).
 
 ============ ======== ======== ======== ==================== ============
 Clock        SS (ps)  TT (ps)  FF (ps)  Period in ``func``   Skew at SS
 ============ ======== ======== ======== ==================== ============
-core_clk     585      440      359      909 ps               77 ps
-reg_clk      65       48       38       10 ns                3 ps
+core_clk     585      440      359      909 ps               80 ps
+reg_clk      65       48       38       10 ns                2 ps
 ============ ======== ======== ======== ==================== ============
 
 The insertion delay is the mean arrival at the clock's register clock pins.
 Registers on port paths, the ends of the scan chains among them, are on
-ungated leaves. In run rel2 all 874 port registers arrive within 30 ps of
-the mean at every corner (worst 25.1 ps at SS, 17.4 ps at TT and 15.7 ps
+ungated leaves. In run rel3 all 874 port registers arrive within 30 ps of
+the mean at every corner (worst 25.4 ps at SS, 17.8 ps at TT and 16.1 ps
 at FF), as the port budgets of section 5 assume.
 
-Every register clock pin of release run rel2 is within the sign-off bar
-of 60 ps of slew at TT (worst 53.2 ps), and revision A is signed off on
-that run. One pin inside the tree, a clock gate's clock pin, reads 67.2
+Every register clock pin of release run rel3 is within the sign-off bar
+of 60 ps of slew at TT (worst 53.3 ps), and both revisions are signed off
+on that run. One pin inside the tree, a clock gate's clock pin, reads 70.9
 ps at TT; setup and hold inside the block, timed with that slew, are met
 at every corner. Revision A of release 1.0 (run rel1) missed the bar on
 three register clock pins and is not signed off.
@@ -138,7 +138,7 @@ Ports                               Budget    Assumption outside the block
 Registers on port paths sit on ungated clock leaves and are meant to arrive
 within 30 ps of their clock's mean arrival at every corner, so that the
 budgets hold at the pins to within that skew (section 3 gives the figures
-of run rel2).
+of run rel3).
 
 6 Test
 ======
@@ -197,7 +197,7 @@ SDC, by mode      the block's constraints with the mode fixed, written by
 
 The Liberty models carry no derates: the chip applies its own 5% OCV, and
 10% on the SRAMs. They hold the late clock-to-output delay only, so an
-output hold check at the chip reads up to 36 ps optimistic at SS (run rel2: 36.8 ps) against
+output hold check at the chip reads up to 37 ps optimistic at SS (run rel3: 36.7 ps) against
 flat timing. A reset pin's arc in the model is an ordinary setup arc, and
 the chip must restate the reset's bound.
 
@@ -217,14 +217,15 @@ the chip must restate the reset's bound.
 Revision B is a timing ECO on revision A's routed block, for 10 ps of hold
 uncertainty at SS and FF and a 100 ps max transition on every net. It keeps
 the outline, the pins and their order, the SRAMs, the power grid, the clock
-tree's cells and the scan chains, and changes only cells: in run r14 it
-added 13,657 (hold and slew buffers), resized 2,480 and so moved 1,129,
-against a limit of 3,322. Integration therefore sees the same LEF
+tree's cells and the scan chains, and changes only cells: in release run
+rel3 it added 13,604 (hold and slew buffers), resized 2,490 and so moved
+1,134, against a limit of 3,322. Integration therefore sees the same LEF
 abstract, the same power connection and the same clock latencies as for
 revision A; the timing models and the netlist differ. ``make handoff``
 writes its views to ``build/handoff/b``.
 
-Revision B is signed off on run r14. Its views were built in the same run
-and read back (model arcs within 6.1, 3.9 and 2.6 ps of flat timing at
-SS, TT and FF; output hold optimism up to 36.3 ps at SS), and no figure of
+Revision B is signed off on release run rel3, and on run r14 with its
+figures recorded. Its views were built in rel3 and read back (model arcs
+within 5.9, 3.8 and 2.6 ps of flat timing at SS, TT and FF; output hold
+optimism up to 38.0 ps at SS), and no figure of
 this document is from revision B unless it says so.

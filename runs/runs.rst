@@ -85,6 +85,15 @@ rel2  11caa26  B sign-off   +3.43     --          +5.55  --        1      148,45
 rb5   5e7a833  B ECO rb5    -13.3     --          +5.5   --        0      148,452      33,967
 rb5   5e7a833  B swap       +3.4      0           +5.5   --        0      148,452      33,967
 rb5   5e7a833  B sign-off   +3.43     --          +5.55  --        0      148,452      33,967
+rel3  aed5b5a  placement    +29.7     0           --     --        --     148,452      31,617
+rel3  aed5b5a  clock tree   +17.99    0           +3.00  --        --     148,452      32,254
+rel3  aed5b5a  global route +7.37     0           +1.71  0         --     148,452      32,380
+rel3  aed5b5a  ECO routed   -2.8      --          -1.5   --        0      148,452      32,811
+rel3  aed5b5a  swap         +4.5      0           +0.6   --        0      148,452      32,811
+rel3  aed5b5a  sign-off     +4.48     --          +0.62  --        0      148,452      32,811
+rel3  aed5b5a  B ECO rel3   -25.1     --          +5.2   --        0      148,452      33,974
+rel3  aed5b5a  B swap       +5.2      0           +5.2   --        0      148,452      33,974
+rel3  aed5b5a  B sign-off   +5.19     --          +5.25  --        0      148,452      33,974
 ===== ======== ============ ========= =========== ====== ========= ====== ============ ==========
 
 The r10 sign-off row passes setup and hold in every mode and corner; its
@@ -122,7 +131,12 @@ with another router seed (the same database as rel2's) and then with a
 keep-out over rel2's marker; its sign-off row reads SIGNOFF PASS, and its
 DRC figure for the ECO row is the fresh check's (0 markers), the router's
 count being 0 in rel2 too. Probe ea1, in the same record, ran revision A's
-ECO through make in its new steps on rel2's routed revision A.
+ECO through make in its new steps on rel2's routed revision A. Run rel3
+is Release 1.2, both revisions from an empty build folder by one ``make
+signoff SIGNOFF_FLAGS=--release`` on commit aed5b5a, with the ECO's fresh
+check of its own route (``rel3_release.rst``); its rows are ``signoff run
+--release``, and the DRC figure of its ECO rows is the router's count, the
+fresh check finding 0 markers in both revisions.
 
 Cells are those of the synthesized netlist. Area is the design area that
 OpenROAD reports after placement (cells, taps and macros), or the synthesized

@@ -11,68 +11,59 @@ register port on its own 100 MHz clock. The Adonara-FED design
 specification and the interface document, which gives every port and
 register, are in `doc/`.
 
-![Routed layout of revision A, release run rel2: the SRAM row on the south edge, logic above, made by make picture-final](runs/routed.png)
+![Routed layout of revision A, release run rel3: the SRAM row on the south edge, logic above, made by make picture-final](runs/routed.png)
 
 ## Status
 
-### Release 1.1: revision A SIGNOFF PASS, revision B SIGNOFF FAIL (run rel2)
+### Release 1.2: both revisions SIGNOFF PASS (run rel3)
 
-Release 1.1 is commit 11caa26. One `make signoff SIGNOFF_FLAGS=--release`
+Release 1.2 is commit aed5b5a. One `make signoff SIGNOFF_FLAGS=--release`
 built both revisions from a clean clone, with the build folder empty at the
 start, and ran `signoff run --release` on each configuration, in one run
-of 5 h 45 min with no restart (run rel2, `runs/rel2_release.rst`).
+of 5 h 57 min with no restart (run rel3, `runs/rel3_release.rst`). It is the
+first release with the ECO's fresh design-rule check of its own route
+(commits 306fe26 to 3b06d7e).
 
 - Revision A reads SIGNOFF PASS: 30 checks pass in the modes func,
   capture and shift at SS, TT and FF, record among them (every figure
-  within 2% of run r14's row in `runs/signoff.csv`). Setup +4.3 ps at SS,
-  hold +0.9 ps at FF, no register clock pin over 60 ps at TT (worst 53.2
+  within 2% of run r14's row in `runs/signoff.csv`). Setup +4.5 ps at SS,
+  hold +0.6 ps at FF, no register clock pin over 60 ps at TT (worst 53.3
   ps).
-- Revision B reads SIGNOFF FAIL: 30 checks pass, frozen (6 of 6), the
-  `cells_moved` goal (1,107 of 3,322), slack (setup +3.4 ps at SS, hold
-  +5.5 ps at FF with 10 ps of uncertainty), electrical (worst 90.1 ps
-  against 100) and record among them, and one fails: routing, on one M3
-  corner-spacing violation between two signal nets at (387.675, 52.404)
-  um that the ECO's detailed route did not report (it ended with 0
-  violations). Revision B is signed off on run r14 only; the release
-  build's revision B is not.
+- Revision B reads SIGNOFF PASS: 31 checks pass, frozen (6 of 6), the
+  `cells_moved` goal (1,134 of 3,322), routing, slack (setup +5.2 ps at
+  SS, hold +5.2 ps at FF with 10 ps of uncertainty), electrical (worst
+  97.0 ps against 100) and record among them.
+- `make signoff` exits with status 2 all the same, because the project's
+  own clock reports fail at TT on one gate pin in each revision (the
+  pending item `clock_network_slew`, below); every other own check passed.
+- The ECO's fresh check (`flow/drc_check.tcl`) found 0 markers after the
+  first route in both revisions, so no route with keep-outs ran; that
+  retry is shown on rel2's one marker only (run rb5). It added about 5
+  minutes to each ECO stage.
+- The layout is again not rel2's: the placement stage gave r12's database
+  and the clock tree stage a new one, for the cause that probe rp1 found
+  (`runs/rp1_repeatability.rst`). The own clock report fails at TT on the
+  one gate pin `conductance/lane[0].gate/icg/CLK` (70.9 ps in revision A,
+  71.3 in revision B), as in rel2, and passes at SS and FF.
 
 A release run cannot record, so `runs/signoff.csv` keeps the rows that
-run r14 wrote with `signoff run --record` on the same flow; r14 signed off
-both revisions too (`runs/r14_port_leaves.rst`). The release build did not
-repeat r14's layout: the clock tree stage's mirroring step gave a different
-database from the same placement, because OpenROAD orders tied nets there
-by their addresses, which change from run to run (probe rp1,
-`runs/rp1_repeatability.rst`). rel2's detailed route gave the branch net
-`clknet_5_18_0_core_clk_regs` r12's shape again, so the own clock report
-fails at TT on one pin, the gate pin `conductance/lane[0].gate/icg/CLK` at
-67.2 ps, against eleven on r14. Commit f934183, after the release, adds
-`FLOW_REPEATABLE=1` (off by default), with which two clean checkouts wrote
-the same placement and clock tree; no whole build has run with it.
+run r14 wrote with `signoff run --record` (`runs/r14_port_leaves.rst`).
 
-### After Release 1.1: the ECO's route is checked afresh (run rb5)
+### Release 1.1 (run rel2) and run rb5
 
-The spacing violation of rel2's revision B was in the database that the
-ECO's detailed route wrote, although the router had counted 0 violations:
-two via enclosures of different nets on M3, 18 nm apart in x and 14 nm in
-y at their corners, under M3's 20 nm corner-spacing rule. Commits 306fe26
-and 5e7a833 make the ECO check its own route afresh
-(`flow/eco_route.sh`): `drt::check_drc` on the whole database with two
-tilings (`flow/drc_check.tcl`, a marker counts when both find it), and,
-for each marker, the route again from the same checkpoint with a routing
-keep-out over it, up to three routes, or the stage fails. Run rb5
-(`runs/rb5_drc_escape.rst`) routed rel2's own revision B checkpoint so:
-another router seed wrote the same database as rel2 (the route repeats
-exactly, so a seed is no remedy), and one keep-out changed the wires of 17
-nets and left no marker. Revision B of rel2's layout then reads SIGNOFF
-PASS: 31 checks, routing and frozen among them, `signoff run` without
-`--record`, setup +3.4 ps and hold +5.5 ps as in rel2, 1,107 instances
-moved of 3,322; its own checks and hand-off views give rel2's figures,
-the clock report failing at TT on the same gate pin (68.0 ps). Not run:
-revision B's ECO stage by make from start to end with these changes
-(rb5's repair and first route are rel2's), and a release run with them.
-Revision A's ECO stage ran through make on a copy of rel2's routed
-revision A (probe ea1, same record): its repair checkpoint was rel2's byte
-for byte, the check found no marker, and its figures were rel2's.
+Release 1.1 is commit 11caa26 (run rel2, `runs/rel2_release.rst`, 5 h 45
+min). Revision A read SIGNOFF PASS (setup +4.3 ps, hold +0.9 ps).
+Revision B read SIGNOFF FAIL on one check, routing: one M3
+corner-spacing violation between two signal nets, 18 nm and 14 nm apart
+at their corners under a 20 nm rule, in the database that the ECO's
+detailed route wrote although the router had counted 0 violations. Run
+rb5 (`runs/rb5_drc_escape.rst`) found it with `drt::check_drc` on the
+whole database in two tilings, showed that another router seed writes the
+same database, and routed rel2's revision B checkpoint again with a
+routing keep-out over the marker: 17 nets changed, no marker was left, and
+revision B of rel2's layout read SIGNOFF PASS (31 checks, without
+`--record`). Commits 306fe26, 5e7a833 and 3b06d7e made that check and
+retry part of the ECO stage of both revisions, with self-tests in CI.
 
 ### Release 1.0
 
@@ -90,55 +81,57 @@ slew a second time with every net estimated at M2's resistance
 (`flow/eco_slew.tcl`, commit ee83ff7).
 
 The first table gives the targets of the statement of work for revision A
-against release run rel2 (commit 11caa26, `signoff run --release`) and
+against release run rel3 (commit aed5b5a, `signoff run --release`) and
 the project's own reports on the same database.
 
-| Target | Specification | Measured (run rel2) | State |
+| Target | Specification | Measured (run rel3) | State |
 | --- | --- | --- | --- |
-| Setup on core_clk, SS, 5% OCV, 30 ps uncertainty | met | +4.3 ps worst at SS (`crossbar/lane_buf_d2[1]` to `update/level_joined[144]`), +27.4 ps on the outputs (`scan_out[14]`); met in every mode and corner | met |
-| Hold, FF and SS, 5 ps uncertainty | met | +0.9 ps worst at FF (a scan shift path from `update/lwr_data[56]` into `loader/r_data[15]`); met in every mode and corner | met |
-| Max transition | 150 ps | no pin over in any mode or corner; worst 131.6 ps at SS | met |
-| Static IR drop | 2% per rail | VDD 1.283%, VSS 1.346%, each at the SRAM row | met |
+| Setup on core_clk, SS, 5% OCV, 30 ps uncertainty | met | +4.5 ps worst at SS (`crossbar/lane_buf_d2[1]` to `update/level_joined[40]`), +26.0 ps on the outputs (`scan_out[14]`); met in every mode and corner | met |
+| Hold, FF and SS, 5 ps uncertainty | met | +0.6 ps worst at FF (a scan shift path from `update/conductance_slot[6].shift[1]` into `loader/r_data[12]`); met in every mode and corner | met |
+| Max transition | 150 ps | no pin over in any mode or corner; worst 131.1 ps at SS | met |
+| Static IR drop | 2% per rail | VDD 1.283%, VSS 1.345%, each at the SRAM row | met |
 | Sustained cycles per tile pass (`FIGURE tile_level_cycles`) | at most 4,200 | 3,912 (workload run, 12 passes, 2 levels) | met |
 | Substep cycles at 6, 8 and 10 lanes | 4,096/N + 90 | 709, 535, 431 against 772, 602, 499 (`make lanes`) | met |
-| Standard cells | about 150,000, corrected from the estimate of about 50,000 | 148,452 synthesized, 169,441 after tree, repair, ties, ECO and swaps (threshold report) | met, see below |
+| Standard cells | about 150,000, corrected from the estimate of about 50,000 | 148,452 synthesized, 169,399 after tree, repair, ties, ECO and swaps (threshold report) | met, see below |
 | SRAMs | fourteen 256x64 | fourteen `fakeram_256x64`, seven facing pairs on the south edge | met |
-| Outline and utilization | 4:1 die, 52% at start | 482.76 x 120.69 um die (4:1, `die_area_um2` 58,264.3); 51.90% at start, 58.72% routed (70% allowed) | met |
+| Outline and utilization | 4:1 die, 52% at start | 482.76 x 120.69 um die (4:1, `die_area_um2` 58,264.3); 51.90% at start, 58.71% routed (70% allowed) | met |
 | Scan chains | 16, none mixing clocks | 15 core_clk chains of 1,268 to 1,273 flops, each starting and ending on an ungated flop, 1 of 83 reg_clk flops; the shift check and its self-test pass on the routed netlist | met |
-| SLVT share | at most 25% of cells | 20.50% | met |
-| Hold buffers | under 10% of cell area | 2.62% of cell area | met |
-| Clock pin slew at TT | at most 60 ps at every clock network pin | sign-off: 0 of 19,134 register clock pins over, worst 53.2 ps; own report: 1 of 21,968 network pins over, the gate pin `conductance/lane[0].gate/icg/CLK` at 67.2 ps | missed on network pins |
-| Port registers against the mean arrival | within 30 ps at every corner | 0 of 874 over, none gated: worst 25.1 ps at SS, 17.4 at TT, 15.7 at FF (own report and sign-off) | met |
-| Clock insertion and skew at SS | reduced from r08's 517 ps and 97.8 ps | 585.2 ps mean insertion, 76.7 ps skew | skew met, insertion missed |
-| Detailed routing, DRC, LVS | clean | 0 router violations after the ECO; sign-off drc and lvs pass | met |
+| SLVT share | at most 25% of cells | 20.51% | met |
+| Hold buffers | under 10% of cell area | 2.61% of cell area | met |
+| Clock pin slew at TT | at most 60 ps at every clock network pin | sign-off: 0 of 19,134 register clock pins over, worst 53.3 ps; own report: 1 of 21,968 network pins over, the gate pin `conductance/lane[0].gate/icg/CLK` at 70.9 ps | missed on network pins |
+| Port registers against the mean arrival | within 30 ps at every corner | 0 of 874 over, none gated: worst 25.4 ps at SS, 17.8 at TT, 16.1 at FF (own report and sign-off) | met |
+| Clock insertion and skew at SS | reduced from r08's 517 ps and 97.8 ps | 585.3 ps mean insertion, 79.6 ps skew | skew met, insertion missed |
+| Detailed routing, DRC, LVS | clean | 0 router violations after the ECO and 0 markers on its fresh check; sign-off routing, drc and lvs pass | met |
 | Equivalence, rtl, crossings, gate-level simulation | pass | all four pass | met |
 | Full sign-off in func, capture and shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `signoff run --release`; record within 2% of run r14's row in `runs/signoff.csv` | met |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | built from rel2 by `make handoff-a`; every view read back, every model arc within 5.95 ps of flat timing at SS, 3.86 at TT and 2.57 at FF (limit 10) | met |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | built from rel3 by `make handoff-a`; every view read back, every model arc within 5.83 ps of flat timing at SS, 3.76 at TT and 2.73 at FF (limit 10) | met |
 
-The second table gives revision B, the timing ECO on r14's revision A,
-against run r14, on which it is signed off and recorded (the release
-build's revision B fails routing, above).
+The second table gives revision B, the timing ECO on rel3's revision A,
+against release run rel3 (`signoff run --release` on
+`signoff/adonara_fed_revb.toml`). Revision B is also signed off and
+recorded on run r14.
 
-| Target | Specification | Measured (run r14, revision B) | State |
+| Target | Specification | Measured (run rel3, revision B) | State |
 | --- | --- | --- | --- |
 | Frozen items | outline, pins and their order, SRAMs, power grid, clock tree, scan chains | sign-off frozen: 6 of 6 items unchanged; own check of SRAMs, supply shapes and chain order passes, and its self-test | met |
-| Instances changed | at most 2% moved | 13,657 added, 2,480 resized, 1,129 moved (each by its resizing) of 3,322 allowed | met |
-| Setup at SS | met | +2.2 ps worst; met in every mode and corner | met |
-| Hold, 10 ps uncertainty at SS and FF | met | +3.9 ps worst at FF; met in every mode and corner | met |
-| Max transition | 100 ps on every signal net | no pin over in any mode or corner; worst 86.8 ps at SS | met |
-| Clock pin slew | at most 100 ps at SS (own report), 60 ps at TT (sign-off) | own report: 81.2 ps worst at SS; sign-off: 0 of 19,134 register clock pins over 60 ps at TT, worst 53.9 ps; the own report's TT bar on network pins fails as in revision A (11 pins, worst 77.0 ps) | met, network pins at TT missed |
-| Port registers against the mean arrival | within 30 ps at every corner | worst 24.1 ps at SS, 17.6 at TT, 15.5 at FF | met |
-| SLVT share, hold buffers | at most 25% of cells; under 10% of cell area, both revisions | 19.37% SLVT; hold buffers 3.69% of cell area | met |
+| Instances changed | at most 2% moved | 13,604 added, 2,490 resized, 1,134 moved (each by its resizing) of 3,322 allowed | met |
+| Setup at SS | met | +5.2 ps worst; met in every mode and corner | met |
+| Hold, 10 ps uncertainty at SS and FF | met | +5.2 ps worst at FF; met in every mode and corner | met |
+| Max transition | 100 ps on every signal net | no pin over in any mode or corner; worst 97.0 ps at SS | met |
+| Clock pin slew | at most 100 ps at SS (own report), 60 ps at TT (sign-off) | own report: 74.3 ps worst at SS; sign-off: 0 of 19,134 register clock pins over 60 ps at TT, worst 53.3 ps; the own report's TT bar on network pins fails as in revision A (1 pin, the gate pin at 71.3 ps) | met, network pins at TT missed |
+| Port registers against the mean arrival | within 30 ps at every corner | worst 26.4 ps at SS, 20.1 at TT, 17.8 at FF | met |
+| SLVT share, hold buffers | at most 25% of cells; under 10% of cell area, both revisions | 19.39% SLVT; hold buffers 3.58% of cell area | met |
 | Scan shift, four-state run | pass | all sixteen chains shift; the four-state run passes (the RTL is revision A's) | met |
-| Static IR drop | 2% per rail | VDD 1.284%, VSS 1.346% | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, recorded in `runs/signoff.csv` | met |
-| Hand-off views | as for revision A | built by `make handoff-b`, every view read back, model arcs within 6.09, 3.92 and 2.60 ps at SS, TT and FF | met |
+| Static IR drop | 2% per rail | VDD 1.284%, VSS 1.347% | met |
+| Routing | clean | router 0 violations and 0 markers on the ECO's fresh check; sign-off routing, drc and lvs pass | met |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `signoff run --release`; record within 2% of run r14's revision B row | met |
+| Hand-off views | as for revision A | built by `make handoff-b`, every view read back, model arcs within 5.93, 3.83 and 2.56 ps at SS, TT and FF | met |
 
-The clock tree's skew at SS (76.7 ps on rel2) is below r08's 97.8 ps.
-Sign-off's bar of 60 ps at TT holds at every register clock pin, but the
-project's own clock report applies it to every network pin and fails on
-one on rel2: the gate pin `conductance/lane[0].gate/icg/CLK` at 67.2 ps
-(70.0 on r12, 65.1 on r14), which the tree stage had moved two levels up
+The clock tree's skew at SS (79.6 ps on rel3, 76.7 on rel2) is below r08's
+97.8 ps. Sign-off's bar of 60 ps at TT holds at every register clock pin,
+but the project's own clock report applies it to every network pin and
+fails on one on rel3: the gate pin `conductance/lane[0].gate/icg/CLK` at
+70.9 ps (67.2 on rel2, 70.0 on r12, 65.1 on r14), which the tree stage had moved two levels up
 the tree onto a net whose driver stands 92 um away. Buffering that wire
 again was tried on r12's placement and left the lane 59 ps late, and run
 r13 clocked the gate from a tree net within 60 um, which passed the pin
@@ -150,7 +143,7 @@ length and total resistance of r12's, but its detailed route, before the
 ECO, already gave the farthest leaf an Elmore delay of 6.6 ps against 3.1
 ps on r12 and 3.0 ps on rel2, so the route's shape of that net, which
 follows the layout's run-to-run variation (probe rp1), decides those pins.
-The mean insertion at SS is 585.2 ps against r08's 517 ps, since holding
+The mean insertion at SS is 585.3 ps on rel3 (585.2 on rel2) against r08's 517 ps, since holding
 60 ps at TT took clusters of 16 and `BUFx12` leaves, one level deeper than
 r10's tree. Five trees were routed (r08, r10, r11, r12, r13) and eleven
 variants compared at placement (run r09), and the item stays in
@@ -215,31 +208,32 @@ of both revisions, the integration notes (`doc/integration.rst`), the
 closure runs r10 to r14 and the revision B runs rb2 to rb5 with their
 records, the ECO's fresh design-rule check of its own route with its
 self-test, `make signoff` and `make handoff` for both revisions, run as one
-command from an empty build folder for Release 1.0 (run rel1) and Release
-1.1 (run rel2), and the sign-off of both revisions (SIGNOFF PASS on run
-r14, recorded, and in the release run rel2).
+command from an empty build folder for Release 1.0 (run rel1), Release
+1.1 (run rel2) and Release 1.2 (run rel3), and the sign-off of both
+revisions: SIGNOFF PASS on run r14, recorded, and both revisions in the
+release run rel3 (commit aed5b5a).
 
 Open, each in `signoff/pending`:
 
 | Item | Best figure | What limits it |
 | --- | --- | --- |
-| Clock network pins at TT (`clock_network_slew`) | rel2: 1 of 21,968 over 60 ps, the gate pin `conductance/lane[0].gate/icg/CLK` at 67.2 ps (r12 70.0, r14 65.1 with ten leaf inputs more, up to 77.2) | three attempts on the gate pin; the detailed route's shape of one branch net, which varies from run to run, decides ten more pins |
-| Clock insertion delay (`clock_skew`) | 585.2 ps at SS on rel2 (r12 585.9, r14 588.8), against r08's 517 ps; skew 76.7 ps, below r08's 97.8 | the one level deeper tree that holds 60 ps at TT on placement estimates |
+| Clock network pins at TT (`clock_network_slew`) | rel2: 1 of 21,968 over 60 ps, the gate pin `conductance/lane[0].gate/icg/CLK` at 67.2 ps (rel3 70.9, r12 70.0, r14 65.1 with ten leaf inputs more, up to 77.2) | three attempts on the gate pin; the detailed route's shape of one branch net, which varies from run to run, decides ten more pins |
+| Clock insertion delay (`clock_skew`) | 585.2 ps at SS on rel2 (rel3 585.3, r12 585.9, r14 588.8), against r08's 517 ps; skew 76.7 ps, below r08's 97.8 (rel3 79.6) | the one level deeper tree that holds 60 ps at TT on placement estimates |
 
 Also open, outside `signoff/pending`: the flow does not repeat its
-layout byte for byte. The same inputs gave rel1 and rel2 different clock
-tree databases, and r12, r13 and a CI run a different placement from
-rel1 and rel2, because OpenROAD's mirroring step orders tied nets by their
+layout byte for byte. The same inputs gave rel1, rel2 and rel3 different
+clock tree databases, and r12, r13, rel3 and a CI run a different
+placement from rel1 and rel2, because OpenROAD's mirroring step orders tied nets by their
 addresses (probe rp1). `FLOW_REPEATABLE=1` (commit f934183) made the
 placement and clock tree repeat in two clean checkouts; a whole build with
 it, and its sign-off, have not been run, so it is off by default.
 Weaknesses listed: the ECO's full reroute moves setup from the repair's
-estimate (by 25.5 ps in rel2's revision B, which the swap stage recovered
-with 30 SLVT swaps); six mutant survivors (above); 37 rtl compare points
-rest on random runs. Revision B of the release build failed sign-off's
-routing check on one M3 corner-spacing violation; the ECO now checks its
-route and routes again around such markers (run rb5), but no release run
-has been made with it.
+estimate (by 34.8 ps in rel3's revision B and 25.5 ps in rel2's, which
+the swap stage recovered with 58 and 30 SLVT swaps); six mutant survivors
+(above); 37 rtl compare points rest on random runs (sign-off's rtl
+check notes it); why the ECO's detailed route did not count rel2's
+spacing violation was not found; the keep-out retry of the ECO's route
+was shown on one marker only (run rb5), since rel3 had none.
 
 ## Building and testing
 
