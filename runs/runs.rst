@@ -101,6 +101,10 @@ rr1   f36cd67  swap         -3.9      --          +2.0   --        --     148,45
 r15   f36cd67  placement    +27.6     0           --     --        --     148,452      31,617
 r15   f36cd67  clock tree   +16.04    0           +3.60  --        --     148,452      --
 r15   f36cd67  global route +5.82     0           +0.53  0         --     148,452      --
+r16   cce89ee  placement    +27.6     0           --     --        --     148,452      31,617
+r16   cce89ee  clock tree   +16.73    0           +2.30  --        --     148,452      31,991
+r16   cce89ee  global route +13.88    0           -1.18  0         --     148,452      32,150
+r16   cce89ee  routed       --        --          --     --        0      148,452      --
 ===== ======== ============ ========= =========== ====== ========= ====== ============ ==========
 
 The r10 sign-off row passes setup and hold in every mode and corner; its
@@ -152,7 +156,12 @@ swap stage failed, so it wrote no GDS. Run r15 is a clean build of the
 same commit on the build machine with ``FLOW_REPEATABLE=1``, stopped after
 detailed routing, the baseline of the clock tree work
 (``r15_baseline.rst``). Probe ct1 (``ct1_tree_trials.rst``) built new
-clock trees on r15's placement with the clock tree stage alone.
+clock trees on r15's placement with the clock tree stage alone. Run r16
+(``r16_tree_routed.rst``) took commit cce89ee's flow, with the new tree,
+from r15's scan database through detailed routing, stopped before the
+ECO; its DRC figure is the router's count. Probe ei1
+(``ei1_eco_incremental.rst``) tried an ECO route of the changed nets alone
+on r15's routed database and was stopped in the router's first iteration.
 
 Cells are those of the synthesized netlist. Area is the design area that
 OpenROAD reports after placement (cells, taps and macros), or the synthesized

@@ -66,60 +66,75 @@ build machine, `runs/r15_baseline.rst`):
   stage's first commit, so those trees were routed at single width, on M4
   and M5 in run r15 (probe ct1).
 
-The new tree has been built at the clock tree stage on run r15's
-placement and not yet routed; trial t10 ran the clock tree stage of
-commit 3dd6c28, comments aside. The table compares it with r15's tree at
-that stage, both read by the project's clock report on placement
-parasitics with the same clock wire estimate (6.5 ohm/um and 0.20 fF/um),
-against the targets of this release (specification, section 8.3). On
-r15's tree that estimate was optimistic by 33 ps of mean insertion at SS
-and 16 ps of slew at TT against the routed, extracted tree.
+Run r16 (`runs/r16_tree_routed.rst`) took commit cce89ee's flow from run
+r15's scan database through detailed routing, with the double-width rule
+on the 32 trunk, H-tree and gate-driver nets. Global routing converged
+with no overflow and kept the rule on every one of them, and detailed
+routing ended with 0 violations. The table reads both routed trees before
+the ECO with the project's clock report on an extraction of their own,
+against the targets of this release (specification, section 8.3).
 
-| Quantity | Target | r15's tree | New tree (ct1 t10) |
+| Quantity | Target | r15's tree | New tree (r16) |
 | --- | --- | --- | --- |
 | Cells from core_clk to a register | as few as the structure allows | 19 to 22 | 9 to 10 |
-| Clock buffers and gates, cell area | fewer than r15's | 1,436 and 15, 267.2 um2 | 980 and 15, 189.0 um2 |
-| Mean insertion at SS, skew | at most 450 ps, at most 60 ps | 555.1 ps, 76.7 ps | 376.8 ps, 53.0 ps |
-| Worst clock pin slew at TT, at SS | at most 60 ps, at most 85 ps | 57.8 ps, 80.9 ps | 62.5 ps (5 leaf buffer inputs in conductance lane 1 over 60), 71.5 ps |
-| Port registers from the mean | within 30 ps at every corner | within 30 ps | within 30 ps |
-| Setup, hold after the stage's repair | -- | +16.04 ps, +3.60 ps | +19.86 ps, +2.21 ps (2,535 hold buffers against r15's 5,056) |
+| Clock buffers and gates, cell area | fewer than r15's | 1,436 and 15, 267.2 um2 | 980 and 15, 190.1 um2 |
+| Mean insertion at SS, skew | at most 450 ps, at most 60 ps | 588.1 ps, 80.0 ps | 392.5 ps, 56.9 ps |
+| Worst clock pin slew at TT | at most 60 ps | 73.7 ps, 8 pins over | 119.9 ps, 52 pins over |
+| Worst clock pin slew at SS | at most 85 ps | 85.2 ps | 121.8 ps, 10 pins over |
+| Port registers from the mean | within 30 ps at every corner | within 30 ps | 16.4, 15.8 and 16.0 ps at SS, TT and FF |
+| Clock network power (SS, workload) | below r15's | 7.76 mW | 6.54 mW |
+| Total power before the ECO | at most 132.1 mW (rel3) | 131.54 mW | 130.23 mW |
+| Setup, hold at global routing | at least +4.5 ps, +0.6 ps after the ECO | +5.82 ps, +0.53 ps | +13.88 ps, -1.18 ps |
 
-Taken through global routing (trial t5, the same structure with clusters
-of 16), the new tree arrives 159 ps earlier than r15's on the global
-router's estimate (440.6 against 599.4 ps mean at SS) and setup and hold
-gain 1.7 and 0.3 ps, but one branch net below conductance lane 1's gate,
-whose registers spread over 270 um, reads 100.8 ps at TT.
+Slew is the one target the new tree misses. Of its 52 pins over 60 ps at
+TT, 19 are leaf buffer inputs on the branch nets below the gates of
+conductance lanes 0 and 1, whose registers spread over about 270 um, 5
+are on the H-tree's first level (83.1 ps at the drivers of three gates),
+and 28 are register clock pins at 60.1 to 63.7 ps. The clock tree stage
+sizes the tree against a clock wire of 6.5 ohm/um and 0.20 fF/um. The
+extraction gave 16.4 ohm/um on the double-width nets, 24.5 on the local
+branches and 68.9 on the leaf nets, vias included, so that estimate read
+71.5 ps of worst slew at SS where the routed tree has 121.8. An estimate
+of about 12 ohm/um (M6 at single width) fits the routed mean insertion,
+one of about 20 ohm/um the worst slew; the flow has not been changed to
+either yet.
 
 The power baseline is run r15's routed database before the ECO, read by
-`signoff run --only power` (SS, the sign-off workload's activity): 131.54
-mW in all, of which the clock network takes 7.76 mW, sequential cells
-17.35, combinational cells 20.43 and the SRAMs 86.00 (Release 1.2, rel3:
-132.1 mW after the ECO). The new tree's power has not been measured the
-same way, since that needs its routed database.
+`signoff run --only power -D final=10_route` (SS, the sign-off workload's
+activity): 131.54 mW in all, of which the clock network takes 7.76 mW,
+sequential cells 17.35, combinational cells 20.43 and the SRAMs 86.00
+(Release 1.2, rel3: 132.1 mW after the ECO). Run r16 read the same way
+gives 130.23 mW: clock network 6.54, sequential 17.45, combinational 20.22
+and SRAMs 86.01.
 
 Still open for Release 1.3:
 
-- The new tree has not been routed, its clock wire estimate not fitted to
-  its extraction, and its slew at TT not met on the gated branches whose
-  registers spread wide. With the clock rule applied to all its 199
-  non-leaf clock nets, its first global route did not converge: the
-  router dropped the rule from a local branch net to relieve congestion
-  (probe ct1). The rule is now kept to the 32 nets of the trunk, the
-  H-tree and the gates' drivers, which has not yet been through global
-  routing.
+- Clock slew on the new tree (above). The spread gated branches need the
+  placement below; the H-tree's first level and the leaves need the
+  estimate refitted and the tree built again against it.
 - The conductance engine's registers are spread over most of the strip
-  (run r15, `runs/r15_baseline.rst`). A placement region over the
-  conductance pair was tried once: legalization could not place every cell
-  in it and setup fell to -152 ps, so the floorplan of the units is still
-  to be done.
-- The swap stage states what limits the path it leaves short, but has no
-  second remedy (upsizing in place) yet; that needs a route of the changed
-  nets alone, which is also what revision B's ECO needs to keep revision
-  A's clock wires, and neither has been tried yet.
+  (run r15, `runs/r15_baseline.rst`): its front end sits at the east end
+  and its lanes at the west end, pulled there by the contrast factor
+  `conductance/inv_k`, which sits beside the control unit's contrast
+  table. A placement region over the conductance pair was tried once:
+  legalization could not place every cell in it and setup fell to -152
+  ps. The floorplan of the units is still to be done.
+- The ECO still routes the whole block again. A route of the changed nets
+  alone from the repair's checkpoint failed for the fourth time (probe
+  ei1, `runs/ei1_eco_incremental.rst`): with the unchanged nets' wires kept
+  and their guides cleared, the router took only the 10,213 changed nets
+  but counted 2,973,482 violations by 60% of its first iteration. So the
+  swap stage has no second remedy (upsizing in place needs such a route),
+  and revision B does not keep revision A's clock wires. Where the swap
+  stage ends short, it and the ECO's report state what limits the path.
 - No second clean build has been compared with the first through the
   final database, and no build with the new tree has been signed off.
-- The stage times on the build machine (run r15) put a whole release run
-  at about twelve hours, against 5 h 57 min for Release 1.2 (run rel3).
+- The stage times on the build machine put a whole release run at about
+  eleven to twelve hours (run r16: placement 640 s, clock tree 696 s,
+  global routing 3,052 s, detailed routing 5,071 s; the ECO routes the
+  whole block once more, and revision B does the same), against the
+  eight-hour session in which one `make signoff` must run; Release 1.2
+  took 5 h 57 min on the earlier machine (run rel3).
 
 ### Release 1.2: both revisions SIGNOFF PASS (run rel3)
 
