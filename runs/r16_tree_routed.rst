@@ -33,6 +33,25 @@ detailed route   --           --           0 violations, 5,071 s
 Setup is 8.1 ps better than r15's at global routing (+5.82 ps), and hold
 1.7 ps worse (r15 +0.53 ps). The global route's wire length is 1,301,514 um.
 
+The ECO's repair step alone (``ECO_STEP=repair``, 4 threads) read the
+routed database with its own extraction and repaired it up to its
+checkpoint. With the new tree it reached its 25 ps setup margin, where on
+r15's routed database it ended 20.5 ps short, on the path of run rr1
+inside conductance lane 0:
+
+=============================== ============ ============
+Figure                          r15          r16
+=============================== ============ ============
+Routed, extracted: setup, hold  -14.6, -17.3 -17.8, -16.7
+Endpoints below 0 (setup, hold) 21, 343      16, 230
+Repaired: setup, hold           +4.5, +10.0  +25.3, +10.0
+Cells added, resized            5,060, 766   4,427, 793
+Port registers moved            28           0
+=============================== ============ ============
+
+The repaired figures use Steiner estimates on the changed nets. The ECO's
+route, and so its routed result, was not run.
+
 Clock tree
 ==========
 

@@ -162,6 +162,8 @@ from r15's scan database through detailed routing, stopped before the
 ECO; its DRC figure is the router's count. Probe ei1
 (``ei1_eco_incremental.rst``) tried an ECO route of the changed nets alone
 on r15's routed database and was stopped in the router's first iteration.
+Probe fp1 (``fp1_unit_regions.rst``) tried placement regions for the
+conductance engine at the placement stage on r15's scan database.
 
 Cells are those of the synthesized netlist. Area is the design area that
 OpenROAD reports after placement (cells, taps and macros), or the synthesized

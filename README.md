@@ -110,15 +110,18 @@ and SRAMs 86.01.
 Still open for Release 1.3:
 
 - Clock slew on the new tree (above). The spread gated branches need the
-  placement below; the H-tree's first level and the leaves need the
+  placement of the next item; the H-tree's first level and the leaves need the
   estimate refitted and the tree built again against it.
 - The conductance engine's registers are spread over most of the strip
   (run r15, `runs/r15_baseline.rst`): its front end sits at the east end
   and its lanes at the west end, pulled there by the contrast factor
   `conductance/inv_k`, which sits beside the control unit's contrast
-  table. A placement region over the conductance pair was tried once:
-  legalization could not place every cell in it and setup fell to -152
-  ps. The floorplan of the units is still to be done.
+  table. Placement regions for the engine alone were tried in six forms
+  (probe fp1, `runs/fp1_unit_regions.rst`): the best kept each
+  conductance lane within 38 um, but spread the loader's registers over
+  294 um and added 12% of wire, with setup at +20.0 ps after placement
+  against +27.6. No form was adopted; the floorplan needs a region for
+  every large unit, the loader and the writer included.
 - The ECO still routes the whole block again. A route of the changed nets
   alone from the repair's checkpoint failed for the fourth time (probe
   ei1, `runs/ei1_eco_incremental.rst`): with the unchanged nets' wires kept
