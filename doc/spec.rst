@@ -511,9 +511,15 @@ Extraction of run r15's routed tree gave 28.4 ohm/um and 0.154 fF/um on
 its branch nets, which the router had laid at single width on M4 and M5,
 and 64.6 ohm/um and 0.164 fF/um on its leaf nets (M2 and M3), vias
 included, and that tree's mean insertion at SS came out 20 ps after the
-clock tree stage's estimate at M5's resistance (probe ct1). The estimate
-is therefore to be fitted again on the first routed tree of this
-structure.
+clock tree stage's estimate at M5's resistance (probe ct1). The first
+routed tree of this structure (run r16) gave, vias included, 16.4 ohm/um
+on the double-width nets, 24.5 ohm/um on the local branches at single
+width on M6 and M7, and 68.9 ohm/um on the leaf nets, at 0.13 to 0.16
+fF/um. Read on the clock tree stage's database, an estimate of about 12
+ohm/um reproduces the routed tree's mean insertion at SS and one of about
+20 ohm/um its worst clock slew, against 6.5 ohm/um in the stage, which
+read the worst slew 50 ps low. The estimate is not yet changed in the
+flow.
 
 8.3 Targets
 -----------

@@ -84,12 +84,37 @@ more). The worst paths after placement are the control unit's
 configuration registers to ``writer/base_column`` (+20.0 ps) and the core
 reset to ``control/step_table`` (+20.2 ps).
 
+Variant v6 through global routing
+=================================
+
+V6 was taken through the clock tree and global routing stages of commit
+cce89ee at 4 threads (1,691 s and 4,777 s) and read by the project's clock
+report on the global router's estimate, against run r16, which is the
+same flow on r15's placement:
+
+=================================== ================ ================
+Figure at global routing            r16              v6
+=================================== ================ ================
+Setup, hold                         +13.88, -1.18    +13.81, +0.77
+Overflow, wire length               0, 1,301,514 um  0, 1,461,808 um
+Design area                         32,150 um2       32,650 um2
+Mean insertion, skew at SS          386.9, 54.8 ps   403.2, 52.2 ps
+Worst clock slew at TT              119.6 ps, 80     89.2 ps, 20
+                                    pins over 60     pins over 60
+Worst clock slew at SS              122.6 ps, 6      93.3 ps, 5
+                                    pins over 85     pins over 85
+=================================== ================ ================
+
+The lanes' branch nets no longer set the worst slew. The loader's branch
+net does (``clkbuf_leaf_4_loader/gated_clk/A``), since the loader's
+registers now spread over the strip.
+
 Outcome
 =======
 
 Regions for one engine move the spread to the units around it, as the
-first attempt in r15 did. None of the variants was adopted. The units'
-floorplan needs every large unit in a region of its own, the loader and
-the writer included, sized from its cell area. The clock tree, routing and
-sign-off were not run on any variant; the global route of v6 was started
-and is not recorded here.
+first attempt in r15 did. V6 halves the clock slew excess at global
+routing and holds setup, but at 12% more wire and with the loader spread,
+so it was not adopted. The units' floorplan needs every large unit in a
+region of its own, the loader and the writer included, sized from its
+cell area. Detailed routing and sign-off were not run on any variant.
