@@ -123,8 +123,28 @@ routed, extracted (r16)             392.5      56.9       121.8      119.9
 
 Interpolated, the mean insertion fits at about 12 ohm/um, M6's resistance
 at single width in the platform's own correlation (11.9 ohm/um), and the
-worst slew at about 20 ohm/um. The estimate was not changed in the flow in
-this run.
+worst slew at about 20 ohm/um.
+
+Trial t11 built the tree again on r16's placement with the clock tree
+stage's estimate set to 20 ohm/um and 0.15 fF/um, and took it through
+global routing (8 threads, 980 s and 3,195 s). Read on the global router's
+estimate against r16 at the same stage:
+
+=================================== ================ ================
+Figure at global routing            r16              t11
+=================================== ================ ================
+Setup, hold                         +13.88, -1.18    +16.44, +3.54
+Hold buffers at the clock tree      2,535            3,895
+Clock buffers, cells deep           980, 9 to 10     995, 9 to 11
+Mean insertion, skew at SS          386.9, 54.8 ps   407.6, 62.4 ps
+Worst clock slew at TT              119.6 ps, 80     117.6 ps, 61
+                                    pins over 60     pins over 60
+=================================== ================ ================
+
+The refitted estimate gains setup and hold but costs skew, insertion and
+1,360 hold buffers, and leaves the worst slew, on the spread lane 1's
+branch, where it was. The flow keeps 6.5 ohm/um until the placement fix
+is in, and t11 was not routed.
 
 Power
 =====
@@ -149,5 +169,11 @@ Not run
 =======
 
 The ECO, swap, final and GDS stages, revision B, the hand-off views and
-sign-off were not run on r16. Global and detailed routing were run once
-each.
+sign-off were not run on r16. Detailed routing was run once.
+
+Global routing was run a second time from r16's clock tree database in
+another checkout (8 threads, 3,224 s). It gave the same figures, and its
+database holds the same instances, locations, connections and 1,486,691
+route guides as r16's (compared by OpenDB), but the file's MD5 differs
+(aaae6227... against e0501779...). What else differs in the file was not
+found.

@@ -96,8 +96,12 @@ extraction gave 16.4 ohm/um on the double-width nets, 24.5 on the local
 branches and 68.9 on the leaf nets, vias included, so that estimate read
 71.5 ps of worst slew at SS where the routed tree has 121.8. An estimate
 of about 12 ohm/um (M6 at single width) fits the routed mean insertion,
-one of about 20 ohm/um the worst slew; the flow has not been changed to
-either yet.
+one of about 20 ohm/um the worst slew. Built against 20 ohm/um (trial
+t11), the tree gained setup and hold at global routing (+16.44 and +3.54
+ps) but lost skew (62.4 ps) and needed 1,360 more hold buffers, and the
+spread branch kept its slew, so the flow keeps 6.5 ohm/um for now. A
+second global route from r16's clock tree database wrote the same
+instances, connections and guides, though not the same file bytes.
 
 The power baseline is run r15's routed database before the ECO, read by
 `signoff run --only power -D final=10_route` (SS, the sign-off workload's
