@@ -111,6 +111,10 @@ sequential cells 17.35, combinational cells 20.43 and the SRAMs 86.00
 gives 130.23 mW: clock network 6.54, sequential 17.45, combinational 20.22
 and SRAMs 86.01.
 
+The ECO's repair step alone, run on r16's routed database, reached its own
+25 ps setup margin (+25.3 ps, hold +10.0 ps, 4,427 cells added), where on
+r15's it ended at +4.5 ps on run rr1's path inside conductance lane 0.
+
 Still open for Release 1.3:
 
 - Clock slew on the new tree (above). The spread gated branches need the
@@ -124,7 +128,8 @@ Still open for Release 1.3:
   (probe fp1, `runs/fp1_unit_regions.rst`): the best kept each
   conductance lane within 38 um, but spread the loader's registers over
   294 um and added 12% of wire, with setup at +20.0 ps after placement
-  against +27.6. No form was adopted; the floorplan needs a region for
+  against +27.6. At global routing its worst clock slew at TT was 89.2
+  ps (r16 119.6). No form was adopted; the floorplan needs a region for
   every large unit, the loader and the writer included.
 - The ECO still routes the whole block again. A route of the changed nets
   alone from the repair's checkpoint failed for the fourth time (probe
