@@ -33,9 +33,11 @@ set max_transition [eco_setting ECO_MAX_TRANSITION 150]
 set hold_buffers   [eco_setting ECO_HOLD_BUFFERS   2]
 # Clock buffers whose loads see more than this slew at SS (ps) are upsized on
 # the extracted tree; 0 leaves the tree as it is (revision B freezes it). On
-# run r11's tree, the worst pin's 80.9 ps at SS went with 57.9 ps at TT, so
-# 75 ps at SS keeps about 6 ps under the 60 ps limit at TT.
-set clock_slew     [eco_setting ECO_CLOCK_SLEW     75]
+# run r17 a BUFx12 leaf's worst register pin read 66.8 ps at SS on the routed
+# extraction, below the 75 ps used then, and after the ECO's reroute 74.5 ps
+# at SS here and 66.2 ps at TT in sign-off, over its 60 ps limit; 60 ps at SS
+# on the routed extraction leaves that growth (11%) under the limit.
+set clock_slew     [eco_setting ECO_CLOCK_SLEW     60]
 # Port registers further than this from the mean clock arrival at SS (ps,
 # derated) move to a leaf of the same clock gate nearer the mean, within
 # ECO_PORT_REACH um; 0 leaves them (revision B freezes the tree)
@@ -61,11 +63,28 @@ proc load_constraints {sdc_file max_transition} {
 }
 
 # OpenRCX gives one set of rules on ASAP7, so both corners read the same SPEF
+proc read_parasitics {spef} {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
 proc load_parasitics {spef} {
     extract_parasitics -ext_model_file $::rcx_rules
     write_spef $spef
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
+    read_parasitics $spef
+}
+
+# Each port budget counts from the register that the SDC's at_mean_arrival
+# finds nearest the mean clock arrival as the SDC is read, so the SDC is read
+# on the extracted parasitics, as sign-off reads it, and the SPEF once more
+# after it, since the SDC's set_load is timed only from the next read. Read
+# before the parasitics, the SDC took a register whose late arrival at SS is
+# 19.5 ps earlier than sign-off's (run r17, det_ready to writer/det_data[47]:
+# +19.0 ps here against -0.5 ps in sign-off).
+proc load_timing {sdc_file max_transition spef} {
+    load_parasitics $spef
+    load_constraints $sdc_file $max_transition
+    read_parasitics $spef
 }
 
 proc timing_figures {} {
@@ -111,14 +130,13 @@ if {$step ne "route"} {
 
 read_db $input_odb
 source $::env(PROJECT_ROOT)/flow/timing.tcl
-load_constraints $sdc_file $max_transition
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 define_process_corner -ext_model_index 0 X
-load_parasitics $build/${stage}_input.spef
+load_timing $sdc_file $max_transition $build/${stage}_input.spef
 set before [timing_figures]
 
 # ------------------------------------------------------------------------------
@@ -421,11 +439,10 @@ exit
 
 read_db $output_odb
 source $::env(PROJECT_ROOT)/flow/timing.tcl
-load_constraints $sdc_file $max_transition
 set_routing_layers -signal M2-M7 -clock M6-M7
 define_process_corner -ext_model_index 0 X
 
-load_parasitics $build/${stage}.spef
+load_timing $sdc_file $max_transition $build/${stage}.spef
 set after [timing_figures]
 
 set file [open $report_file a]

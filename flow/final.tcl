@@ -14,13 +14,11 @@ source $::env(PROJECT_ROOT)/flow/timing.tcl
 set build   $::env(BUILD_DIR)
 set reports $build/reports
 
-set ::clock_tree_built 1
 # Revision B gives its own constraints
 set sdc_file $::env(PROJECT_ROOT)/constraints/adonara_fed.sdc
 if {[info exists ::env(FINAL_SDC)] && $::env(FINAL_SDC) ne ""} {
     set sdc_file $::env(FINAL_SDC)
 }
-read_sdc $sdc_file
 
 # ------------------------------------------------------------------------------
 # Outputs
@@ -38,6 +36,14 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $build/11_final.spef
 
+# The SDC is read on the extracted parasitics, as sign-off reads it, so that
+# at_mean_arrival takes the reference register of each port budget on the
+# routed tree (flow/eco.tcl, load_timing), and the SPEF again after it for
+# the SDC's set_load
+read_spef -corner slow $build/11_final.spef
+read_spef -corner fast $build/11_final.spef
+set ::clock_tree_built 1
+read_sdc $sdc_file
 read_spef -corner slow $build/11_final.spef
 read_spef -corner fast $build/11_final.spef
 

@@ -9,12 +9,10 @@ set reports $build/reports
 read_db $build/10_eco.odb
 source $::env(PROJECT_ROOT)/flow/timing.tcl
 
-set ::clock_tree_built 1
 set sdc_file $::env(PROJECT_ROOT)/constraints/adonara_fed.sdc
 if {[info exists ::env(FINAL_SDC)] && $::env(FINAL_SDC) ne ""} {
     set sdc_file $::env(FINAL_SDC)
 }
-read_sdc $sdc_file
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
@@ -47,6 +45,14 @@ proc figures {} {
 # new placement or routing. The cells are swapped here one by one with
 # replace_cell, since repair_timing crashed on the routed block (signal 11
 # in the global router's addDirtyNet).
+#
+# The SDC is read on the extracted parasitics, as sign-off reads it, so that
+# at_mean_arrival takes the reference register of each port budget on the
+# routed tree (flow/eco.tcl, load_timing); the SPEF is read again after it
+# for the SDC's set_load.
+load_parasitics $build/10_eco.spef
+set ::clock_tree_built 1
+read_sdc $sdc_file
 load_parasitics $build/10_eco.spef
 set rows [list [list routed 0 {*}[figures]]]
 
