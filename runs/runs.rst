@@ -112,6 +112,12 @@ r17   f8b6549  routed       -12.5     --          -19.0  --        0      148,19
 r17   f8b6549  ECO          -1.2      --          +4.5   --        0      148,199      32,635
 r17   e5aad55  swap         +5.2      0           +4.5   --        --     148,199      32,635
 r17   e5aad55  sign-off     -0.51     --          +4.53  --        10     148,199      32,635
+r18   552d76f  clock tree   -22.44    -22.44      -1.81  --        --     148,199      32,042
+r18   552d76f  global route -8.04     -8.04       -1.54  0         --     148,199      32,208
+r18   d1d96d8  routed       -8.2      --          -7.0   --        0      148,199      32,208
+r18   3678f1e  ECO          -3.6      --          -2.7   --        0      148,199      32,613
+r18   3678f1e  swap         +2.6      0           +1.9   --        --     148,199      32,613
+r18   3678f1e  sign-off     +2.6      --          +1.87  --        0      148,199      32,613
 ===== ======== ============ ========= =========== ====== ========= ====== ============ ==========
 
 The r10 sign-off row passes setup and hold in every mode and corner; its
@@ -176,6 +182,10 @@ Cells are those of the synthesized netlist. Area is the design area that
 OpenROAD reports after placement (cells, taps and macros), or the synthesized
 area with macros for r01.
 
+Run r18 builds the same RTL again from the clock tree stage with the 96 nm
+clock rule, and from the ECO with the SDC read on the extracted parasitics
+(``r18_port_reference.rst``); its sign-off row fails only on clock pin slew
+at TT (open) and two stale pending rows.
 Run r17 is the first clean build of the write-response count fix and of
 the section 8 clock tree through the ECO and sign-off (``r17_count_fix.rst``);
 its sign-off row is revision A's full run on the layout that the swap stage

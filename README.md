@@ -11,7 +11,7 @@ register port on its own 100 MHz clock. The Adonara-FED design
 specification and the interface document, which gives every port and
 register, are in `doc/`.
 
-![Routed layout of revision A, release run rel3: the SRAM row on the south edge, logic above, made by make picture-final](runs/routed.png)
+![Routed layout of revision A, run r18: the SRAM row on the south edge, logic above, made by make picture-final](runs/routed.png)
 
 ## Status
 
@@ -50,34 +50,50 @@ comment and the specification, section 9.1, give it as the exception's
 reason in `capture` (in `shift` no chain mixes clocks). The SDC's
 exceptions are unchanged.
 
-No layout of this RTL is signed off. Run r17 (`runs/r17_count_fix.rst`)
-is `make signoff SIGNOFF_FLAGS=--record` from a clean build folder at
-commit f8b6549, the first build of the count fix and the first of the
-clock tree of the specification's section 8 to pass the ECO. The
-conductance engine's placement spread again (setup -28.4 ps after
-placement), the ECO's reroute left -1.2 ps on a path that was SLVT but
-for its launch register, and the swap stage, which left registers alone,
-failed, so `make signoff` stopped in its first phase. The swap stage of
-commit e5aad55, which tries the launch register last, finished the layout
-(+5.2 ps), and revision A's `signoff run` on it reads SIGNOFF FAIL with
-26 checks passed and three failed:
+No layout of this RTL is signed off. The figures below are from run r18
+(`runs/r18_port_reference.rst`): `make signoff SIGNOFF_FLAGS=--record` at
+commit 3678f1e, whose stages up to placement are run r17's (a clean build
+of commit f8b6549; their inputs are unchanged, and each stage runs when
+its inputs' hash changes). Run r17 (`runs/r17_count_fix.rst`) had failed
+drc, slack and clocks. Run r18 mends two of the three:
 
-| Check | r17 | Cause | Mend |
+| Check | r17 | r18 | Cause and mend |
 | --- | --- | --- | --- |
-| drc | 10 markers of rules M6.W.3 and M7.W.3 in 128 of 637 windows | the clock rule's 64 nm width on M6 and M7 is twice the minimum, which the kit forbids | 96 nm, three times the minimum (552d76f; clock tree stage and later not yet rerouted) |
-| slack | setup -0.5 ps at SS on `det_ready` to `writer/det_data[47]` | sign-off counts this port's budget from `writer/det_data[97]`, whose clock arrives at 437.1 ps at SS against a mean of 407.5 ps, and the flow's two-corner sessions read the path at least 11.4 ps better, so no stage saw it | not mended: a swap stage aimed at 8 ps (commit 0f251ef, second layout of r17) ended at +10.9 ps in its own reading and sign-off read the same -0.5 ps |
-| clocks | 3 of 19,142 register clock pins over 60 ps at TT, worst 66.2 ps | leaves that the ECO's clock buffer upsizing, judged at 75 ps at SS before its reroute, left | not mended |
+| drc | 10 markers of rules M6.W.3 and M7.W.3 | none (128 of 637 windows) | the clock rule's width on M6 and M7 was twice the minimum, which the kit forbids; 96 nm, three times the minimum (552d76f) |
+| slack | setup -0.5 ps at SS, `det_ready` to `writer/det_data[47]` | setup +2.6 ps, hold +1.87 ps | the ECO, swap and final stages read the SDC before the SPEF, so `at_mean_arrival` picked the port budgets' reference register on wires without parasitics and read that path 19.5 ps better than sign-off; they now read the SPEF, the SDC and the SPEF again, as sign-off does (3678f1e) |
+| clocks | 3 of 19,142 register clock pins over 60 ps at TT, worst 66.2 ps | 9 over, worst 65.0 ps (open) | the ECO upsizes clock buffers above 60 ps at SS (3678f1e; 75 before); the nine pins are on the two leaves from which the ECO moved a late port register, both now `BUFx24`, the largest size, so the driver no longer binds |
 
-The other figures of that run meet their targets: hold +4.5 ps at FF,
-port registers within 20.8 ps of the mean, mean insertion 407.5 ps at SS
-(skew 82.4 ps, against 60), power 131.32 mW with 6.64 mW in the clock
-network, static drop 1.34%. Revision B was not built on it, and no
-hand-off views were written from it.
+Revision A reads SIGNOFF FAIL on run r18: 27 checks pass, clocks is open
+on its pending row, and drc fails only because r17's two pending rows for
+M6.W.3 and M7.W.3 no longer match a failure; those rows are removed here.
+Figures of revision A on r18: power 131.34 mW with 6.68 mW in the clock
+network, static drop 1.34%, port registers within 21.3 ps of the mean,
+and, from the project's clock report, mean insertion 411.9 ps at SS with
+80.8 ps of skew (targets 450 and 60). The project's clock report fails at
+every corner (64 network pins over 60 ps at TT, the worst 132.8 ps on the
+leaf buffer inputs below conductance lane 1's gate).
 
-The 96 nm rule was taken through the clock tree stage and global routing
-only (no net lost the rule, setup -8.04 ps and hold -1.54 ps at global
-routing). The next layout needs the whole flow from the clock tree stage,
-then revision B, both sign-off runs and the hand-off views.
+Revision A's targets on run r18 (sign-off and the project's own reports
+on the same database):
+
+| Target | Specification | Measured (run r18) | State |
+| --- | --- | --- | --- |
+| Setup on core_clk, SS, 5% OCV, 30 ps uncertainty | met | +2.6 ps at SS (`conductance/horizontal_history[0][130]` to `conductance/vertical_high[0][15]`), +39.5 ps on the outputs; met in every mode and corner | met |
+| Hold, FF and SS, 5 ps uncertainty | met | +1.87 ps at SS, +2.07 ps at FF (a scan shift path from `conductance/lane[1].datapath/shift[1]`); met in every mode and corner | met |
+| Max transition | 150 ps | no pin over; worst 135.7 ps at SS, a leaf buffer input below conductance lane 1's gate | met |
+| Static IR drop | 2% per rail | VDD 1.283%, VSS 1.341% | met |
+| Sustained cycles per tile pass (`FIGURE tile_level_cycles`) | at most 4,200 | 3,912 | met |
+| Standard cells, utilization | about 150,000; 70% allowed | 148,199 synthesized, 169,395 placed; 58.35% | met |
+| SLVT share, hold buffers | at most 25% of cells; under 10% of cell area | 21.98%; 2.03% | met |
+| Clock pin slew at TT | at most 60 ps at every clock network pin | sign-off: 9 of 19,142 register clock pins over, worst 65.0 ps; own report: 64 network pins over, worst 132.8 ps | missed |
+| Port registers against the mean arrival | within 30 ps at every corner | 0 of 796 over in func, worst 21.3 ps at SS | met |
+| Clock insertion and skew at SS | 450 ps and 60 ps (project targets) | 411.9 ps and 80.8 ps (own report) | skew missed |
+| Routing, DRC, LVS | clean | 0 router violations and 0 markers on the ECO's fresh check; sign-off routing, drc (128 of 637 windows) and lvs pass | met |
+| Equivalence, rtl, crossings, gate-level simulation, bench, coverage, mutants | pass | all pass | met |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 pass, clocks open, drc on two stale pending rows (removed) | missed |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | `make handoff-a` passed: every view read back, every model arc within 6.39 ps of flat timing at SS, 4.22 at TT and 2.88 at FF (limit 10) | met |
+
+REVISION B TO BE WRITTEN
 
 ### Release 1.2 does not rebuild from a clean checkout (run rr1)
 
@@ -244,7 +260,7 @@ first release with the ECO's fresh design-rule check of its own route
   71.3 in revision B), as in rel2, and passes at SS and FF.
 
 A release run cannot record, so `runs/signoff.csv` keeps the rows that
-run r14 wrote with `signoff run --record` (`runs/r14_port_leaves.rst`).
+run r14 wrote with `signoff run --record` (`runs/r14_port_leaves.rst`); since run r18 it holds that run's rows.
 
 ### Release 1.1 (run rel2) and run rb5
 
@@ -422,8 +438,7 @@ Open, each in `signoff/pending`:
 | Item | Best figure | What limits it |
 | --- | --- | --- |
 | Clock network pins at TT (`clock_network_slew`) | rel2: 1 of 21,968 over 60 ps, the gate pin `conductance/lane[0].gate/icg/CLK` at 67.2 ps (rel3 70.9, r12 70.0, r14 65.1 with ten leaf inputs more, up to 77.2) | three attempts on the gate pin; the detailed route's shape of one branch net, which varies from run to run, decides ten more pins |
-| Sign-off drc, rules M6.W.3 and M7.W.3 | r17: 10 markers in 128 of 637 windows | the clock rule's 64 nm width; 96 nm is committed but not yet routed |
-| Sign-off clocks, register clock pin slew at TT | r17: 3 of 19,142 pins over 60 ps, worst 66.2 ps | the ECO's clock buffer upsizing, judged before its reroute |
+| Sign-off clocks, register clock pin slew at TT | r18: 9 of 19,142 pins over 60 ps, worst 65.0 ps (r17: 3, worst 66.2) | two leaves that the ECO left without a late port register each and upsized to `BUFx24`, the largest size; release run rel3, on the earlier tree, had none over |
 | Clock insertion delay (`clock_skew`) | 585.2 ps at SS on rel2 (rel3 585.3, r12 585.9, r14 588.8), against r08's 517 ps; skew 76.7 ps, below r08's 97.8 (rel3 79.6) | the one level deeper tree that holds 60 ps at TT on placement estimates |
 
 Also open, outside `signoff/pending`: Release 1.2 does not rebuild a
