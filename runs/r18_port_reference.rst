@@ -125,4 +125,4 @@ conductance lane 1's gate, whose leaves spread over the engine. The area
 report, the scan shift check and its self-test and revision A's hand-off
 views (``make handoff-a``) passed.
 
-TO BE WRITTEN: REVISION B
+Revision B: its sign-off run had not ended when this record was first written.

@@ -93,7 +93,7 @@ on the same database):
 | Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 pass, clocks open, drc on two stale pending rows (removed) | missed |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | `make handoff-a` passed: every view read back, every model arc within 6.39 ps of flat timing at SS, 4.22 at TT and 2.88 at FF (limit 10) | met |
 
-REVISION B TO BE WRITTEN
+Revision B of run r18 (its ECO, own checks and hand-off views, then its sign-off run) is described in the run record once its sign-off run ends.
 
 ### Release 1.2 does not rebuild from a clean checkout (run rr1)
 
