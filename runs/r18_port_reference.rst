@@ -94,13 +94,15 @@ fails any more:
   the worst path at TT (+135.0 ps) and FF. Hold +1.87 ps at SS.
 - clocks: 9 register clock pins read up to 65.0 ps at TT (an openroad
   session at TT on the flow's final SPEF, run by hand, read the same nine
-  at 62.4 to 65.0 ps), all on two leaf
-  nets, ``clknet_leaf_30_core_clk_htree_3_4_net`` and
-  ``clknet_leaf_43_core_clk_htree_3_3_net``, with 25 pins each. They are
-  the two leaves from which the ECO moved a port register that was over
-  25 ps late, and its clock upsizing at 60 ps at SS took both drivers to
-  ``BUFx24``, the largest size, so the limit binds on their wire and the
-  branch that feeds them, not on the driver. Run r17, at 75 ps, had 3
+  at 62.4 to 65.0 ps), all on two leaf nets,
+  ``clknet_leaf_30_core_clk_htree_3_4_net`` and
+  ``clknet_leaf_43_core_clk_htree_3_3_net``, with 25 pins each. Each
+  leaf's registers stand in a column about 10 um wide and 60 um tall
+  beside the SRAMs (y = 2.2 to 60.5 and 62.9 um), and the driver near its
+  top (y = 51.0 and 54.3 um). The ECO's clock upsizing at 60 ps at SS took
+  both drivers to ``BUFx24``, the largest size; their outputs read 27.9
+  and 26.0 ps at TT, so the wire to the far registers binds, and the leaf
+  needs splitting, which no stage does. Run r17, judged at 75 ps, had 3
   pins over on other leaves. Not mended in this run.
 
 Figures of the run (SS unless named):

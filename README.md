@@ -61,7 +61,7 @@ drc, slack and clocks. Run r18 mends two of the three:
 | --- | --- | --- | --- |
 | drc | 10 markers of rules M6.W.3 and M7.W.3 | none (128 of 637 windows) | the clock rule's width on M6 and M7 was twice the minimum, which the kit forbids; 96 nm, three times the minimum (552d76f) |
 | slack | setup -0.5 ps at SS, `det_ready` to `writer/det_data[47]` | setup +2.6 ps, hold +1.87 ps | the ECO, swap and final stages read the SDC before the SPEF, so `at_mean_arrival` picked the port budgets' reference register on wires without parasitics and read that path 19.5 ps better than sign-off; they now read the SPEF, the SDC and the SPEF again, as sign-off does (3678f1e) |
-| clocks | 3 of 19,142 register clock pins over 60 ps at TT, worst 66.2 ps | 9 over, worst 65.0 ps (open) | the ECO upsizes clock buffers above 60 ps at SS (3678f1e; 75 before); the nine pins are on the two leaves from which the ECO moved a late port register, both now `BUFx24`, the largest size, so the driver no longer binds |
+| clocks | 3 of 19,142 register clock pins over 60 ps at TT, worst 66.2 ps | 9 over, worst 65.0 ps (open) | the ECO upsizes clock buffers above 60 ps at SS (3678f1e; 75 before); the nine pins are on two leaves whose registers stand in a column about 60 um tall beside the SRAMs with the driver near its top; both drivers are `BUFx24`, the largest size, with 26 to 28 ps at their outputs, so the wire binds and the leaf needs splitting, which no stage does |
 
 Revision A reads SIGNOFF FAIL on run r18: 27 checks pass, clocks is open
 on its pending row, and drc fails only because r17's two pending rows for
@@ -438,7 +438,7 @@ Open, each in `signoff/pending`:
 | Item | Best figure | What limits it |
 | --- | --- | --- |
 | Clock network pins at TT (`clock_network_slew`) | rel2: 1 of 21,968 over 60 ps, the gate pin `conductance/lane[0].gate/icg/CLK` at 67.2 ps (rel3 70.9, r12 70.0, r14 65.1 with ten leaf inputs more, up to 77.2) | three attempts on the gate pin; the detailed route's shape of one branch net, which varies from run to run, decides ten more pins |
-| Sign-off clocks, register clock pin slew at TT | r18: 9 of 19,142 pins over 60 ps, worst 65.0 ps (r17: 3, worst 66.2) | two leaves that the ECO left without a late port register each and upsized to `BUFx24`, the largest size; release run rel3, on the earlier tree, had none over |
+| Sign-off clocks, register clock pin slew at TT | r18: 9 of 19,142 pins over 60 ps, worst 65.0 ps (r17: 3, worst 66.2) | two leaves whose registers stand in a column 60 um tall beside the SRAMs, driven from near its top by `BUFx24`, the largest size: the wire binds, and no stage splits a leaf; release run rel3, on the earlier tree, had none over |
 | Clock insertion delay (`clock_skew`) | 585.2 ps at SS on rel2 (rel3 585.3, r12 585.9, r14 588.8), against r08's 517 ps; skew 76.7 ps, below r08's 97.8 (rel3 79.6) | the one level deeper tree that holds 60 ps at TT on placement estimates |
 
 Also open, outside `signoff/pending`: Release 1.2 does not rebuild a
