@@ -127,4 +127,43 @@ conductance lane 1's gate, whose leaves spread over the engine. The area
 report, the scan shift check and its self-test and revision A's hand-off
 views (``make handoff-a``) passed.
 
-Revision B: its sign-off run had not ended when this record was first written.
+Revision B
+==========
+
+Phase 2 ran revision B's ECO on the final database of revision A
+(``make revb-gds``, 5,377 s). It read setup +2.6 ps and hold -3.1 ps on
+the routed extraction, repaired to +3.9 ps and +10.0 ps on its estimate,
+and after the reroute read -19.2 ps on ``det_ready`` to
+``writer/det_data[38]``, now timed against the reference register that
+sign-off takes, and +5.1 ps hold; the swap stage swapped 15 cells to
++2.6 ps. The ECO added 13,740 instances and resized 2,527, of which 1,169
+moved with their resizing (limit 3,322).
+
+Phase 4 ran ``signoff run --record`` on revision B. It reads SIGNOFF
+FAIL: 28 checks pass (frozen 6 of 6, goals 5 of 5, slack with setup
++2.6 ps at SS and hold +5.1 ps at FF, drc, lvs, routing), and two fail:
+
+.. code-block:: text
+
+   FAIL  electrical   10 of 19 items passed, 1404 s
+           fail slew/func/SS: 7 pins over; worst clkbuf_leaf_35_conductance/lane[1].lane_clk/A 0.1326 ns (at most 0.1), ...
+   FAIL  clocks       21 of 24 items passed, 2463 s
+           fail slew/func/TT: 64.346 ps (at most 60), crossbar/tile_buffer[2].bank[0].slice/read_data[46]$_DFFE_PP_/CLK; 9 of 19142 pins over
+   SIGNOFF FAIL adonara_fed_revb (not signed off): 28 passed; failed: clocks, electrical
+
+- electrical: the seven pins are the inputs of the leaf buffers below
+  conductance lane 1's gate, whose leaves spread over the engine; they
+  read up to 135.7 ps in revision A against its 150 ps. Revision B
+  freezes the clock tree, so the mend is revision A's tree. The project's
+  revision B SDC sets 100 ps on every net, clock nets included, where the
+  statement of work sets it on signal nets.
+- clocks: revision A's two tall leaves, which the frozen tree keeps.
+
+Power 132.76 mW (clock network 6.69 mW), static drop 1.34%. The own checks
+of revision B passed but its clock report (``make revb-clock``: 59 clock
+network pins over 60 ps at TT), and ``make handoff-b`` passed, every model
+arc within 6.44 ps of flat timing at SS, 4.26 at TT and 2.90 at FF.
+
+Not run: a release run (``--release``) of either revision; the clock tree
+stage was not changed to split the two tall leaves or the spread leaves
+below conductance lane 1's gate.

@@ -93,7 +93,25 @@ on the same database):
 | Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 pass, clocks open, drc on two stale pending rows (removed) | missed |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | `make handoff-a` passed: every view read back, every model arc within 6.39 ps of flat timing at SS, 4.22 at TT and 2.88 at FF (limit 10) | met |
 
-Revision B of run r18 (its ECO, own checks and hand-off views, then its sign-off run) is described in the run record once its sign-off run ends.
+Revision B on run r18 (the ECO on r18's revision A, its own checks, its
+hand-off views and `signoff run --record`) reads SIGNOFF FAIL: 28 checks
+pass, among them frozen (6 of 6), the `cells_moved` goal (1,169 of
+3,322), slack (setup +2.6 ps at SS, hold +5.1 ps at FF with 10 ps of
+uncertainty), drc, lvs and routing. It fails:
+
+| Check | r18, revision B | Cause |
+| --- | --- | --- |
+| electrical | 7 pins over 100 ps at SS, worst 132.6 ps | the leaf buffer inputs below conductance lane 1's gate, whose leaves spread over the engine; revision B freezes the tree, and the project's revision B SDC applies 100 ps to clock nets too, where the statement of work sets it on signal nets |
+| clocks | 9 of 19,142 register clock pins over 60 ps at TT, worst 64.3 ps | revision A's two tall leaves, kept by the frozen tree |
+
+Revision B's other figures: power 132.76 mW (clock network 6.69 mW),
+static drop 1.34%, 13,740 instances added and 2,527 resized, hold buffers
+3.09% of the cell area. Its hand-off views (`make handoff-b`) passed,
+every model arc within 6.44 ps of flat timing at SS, 4.26 at TT and 2.90
+at FF. `make signoff` on r18 failed on both sign-off runs and on the
+project's clock reports of both revisions (`clock-final`, `revb-clock`);
+every other step passed. `runs/signoff.csv` holds r18's rows of both
+revisions.
 
 ### Release 1.2 does not rebuild from a clean checkout (run rr1)
 
@@ -439,6 +457,7 @@ Open, each in `signoff/pending`:
 | --- | --- | --- |
 | Clock network pins at TT (`clock_network_slew`) | rel2: 1 of 21,968 over 60 ps, the gate pin `conductance/lane[0].gate/icg/CLK` at 67.2 ps (rel3 70.9, r12 70.0, r14 65.1 with ten leaf inputs more, up to 77.2) | three attempts on the gate pin; the detailed route's shape of one branch net, which varies from run to run, decides ten more pins |
 | Sign-off clocks, register clock pin slew at TT | r18: 9 of 19,142 pins over 60 ps, worst 65.0 ps (r17: 3, worst 66.2) | two leaves whose registers stand in a column 60 um tall beside the SRAMs, driven from near its top by `BUFx24`, the largest size: the wire binds, and no stage splits a leaf; release run rel3, on the earlier tree, had none over |
+| Revision B electrical, clock network pins over 100 ps | r18: 7 pins at SS, worst 132.6 ps (rel3: none, 97.0 ps) | the leaves below conductance lane 1's gate spread over the engine, and revision B keeps revision A's tree |
 | Clock insertion delay (`clock_skew`) | 585.2 ps at SS on rel2 (rel3 585.3, r12 585.9, r14 588.8), against r08's 517 ps; skew 76.7 ps, below r08's 97.8 (rel3 79.6) | the one level deeper tree that holds 60 ps at TT on placement estimates |
 
 Also open, outside `signoff/pending`: Release 1.2 does not rebuild a
