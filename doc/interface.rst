@@ -263,9 +263,10 @@ LEVELS levels over a plane of 48 x TILES_X by 48 x TILES_Y pixels. Level l
 reads the plane at PLANE_A when l is even and at PLANE_B when l is odd, and
 writes its result to the other plane. Tiles are taken in raster order, ty
 outer and tx inner, and every tile of level l is written before any tile of
-level l+1 is read. BUSY falls and DONE is set within eight ``core_clk``
-cycles after the last core has left on both the AXI write manager and the
-detector stream and the last write response has arrived.
+level l+1 is read. BUSY falls and DONE is set in the same ``core_clk``
+cycle, within eight ``core_clk`` cycles after the last core has left on
+both the AXI write manager and the detector stream and the last write
+response has arrived.
 
 The pixel at plane column x and row y lies at byte address
 ``base + y * STRIDE + 2 * x``, in 16 bits little-endian. STRIDE must be at
