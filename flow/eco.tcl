@@ -215,6 +215,29 @@ if {$clock_slew > 0} {
     }
 }
 
+# Nets still over the limit after upsizing are bound by their wire: their
+# slow loads move to a new buffer (flow/clock_split.tcl), whose own driver
+# strength the next upsizing pass settles
+set clock_splits {}
+if {$clock_slew > 0} {
+    source $::env(PROJECT_ROOT)/flow/clock_split.tcl
+    foreach round {1 2} {
+        set splits [split_clock_nets $clock_slew $round]
+        foreach split $splits {
+            lassign $split driver name count worst kind distance
+            puts [format "eco: clock %s after %s, %d loads up to %.1f ps, %.0f um away (round %d)" \
+                $kind $driver $count $worst $distance $round]
+        }
+        lappend clock_splits {*}$splits
+        set weak [weak_clock_drivers $clock_slew BUFx24_ASAP7_75t_L]
+        foreach driver $weak {
+            lassign $driver name size
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$size] 0]
+        }
+        incr clock_upsized [llength $weak]
+    }
+}
+
 # The flow SDC holds test_mode at 0, which leaves its wire out of slew repair
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin
@@ -331,6 +354,12 @@ foreach move $port_moves {
 }
 if {$clock_slew > 0} {
     puts $file "clock buffers upsized $clock_upsized, above $clock_slew ps at SS"
+    puts $file "clock buffers added [llength $clock_splits], for loads above $clock_slew ps at SS after upsizing"
+    foreach split $clock_splits {
+        lassign $split driver name count worst kind distance
+        puts $file [format "  %s %s after %s: %d loads up to %.1f ps, %.0f um from the driver" \
+            $name $kind $driver $count $worst $distance]
+    }
 } else {
     puts $file "clock buffers upsized 0, clock drive repair off"
 }

@@ -135,7 +135,7 @@ FLOW_ECO_ODB    := $(or $(ECO_OUTPUT_ODB),$(FLOW_BUILD)/10_eco.odb)
 # keep-out on each violation that the check finds and the router missed),
 # and the extraction and report of the routed result
 FLOW_ECO_FILES  := flow/eco.tcl flow/eco_route.sh flow/drc_check.tcl flow/drc_markers.tcl flow/path_report.tcl \
-                   flow/port_clocks.tcl flow/fillers.tcl flow/timing.tcl
+                   flow/port_clocks.tcl flow/clock_split.tcl flow/fillers.tcl flow/timing.tcl
 
 eco: route
 	$(call flow_stage,10_eco,$(FLOW_BUILD)/10_route.odb $(FLOW_ECO_FILES) $(FLOW_SDC), \
