@@ -53,6 +53,14 @@ proc split_clock_nets {limit round {reach_um 20.0} {master BUFx24_ASAP7_75t_L}} 
     # The nets are collected first, since splitting creates nets
     set candidates {}
     foreach inst [$block getInsts] {
+        # The trunk, the H-tree and the gates' drivers (flow/cts.tcl) are
+        # balanced by their layout: a buffer on one of their nets would delay
+        # a part of the block against the rest. On run r18's routed tree the
+        # root net's loads read up to 98.0 ps at SS on this estimate, and
+        # under revision B's 100 ps limit in sign-off.
+        if {[string match {core_clk_trunk_*} [$inst getName]]
+            || [string match {core_clk_htree_*} [$inst getName]]
+            || [string match {core_clk_gate_*} [$inst getName]]} continue
         set name [[$inst getMaster] getName]
         if {[string match BUF* $name]} {
             set out [$inst findITerm Y]
