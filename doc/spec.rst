@@ -522,6 +522,16 @@ ohm/um reproduces the routed tree's mean insertion at SS and one of about
 read the worst slew 50 ps low. The estimate is not yet changed in the
 flow.
 
+The post-route ECO of revision A reads the routed tree on its own
+extraction. A clock buffer whose loads exceed 60 ps at SS takes the next
+size, up to ``BUFx24``. Where the driver is ``BUFx24`` already, the wire
+binds, and the loads over 60 ps move to a new ``BUFx24``: at their centre
+where they lie within 20 um of the driver, which splits a tall leaf, and
+halfway to them otherwise, as a repeater on the wire of a spread branch.
+The trunk, the H-tree and the gates' drivers are left as built, since a
+buffer on one of their nets would delay a part of the block against the
+rest. Revision B changes none of the tree.
+
 8.3 Targets
 -----------
 
