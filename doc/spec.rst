@@ -525,7 +525,8 @@ flow.
 The post-route ECO of revision A reads the routed tree on its own
 extraction. A clock buffer whose loads exceed 60 ps at SS takes the next
 size, up to ``BUFx24``. Where the driver is ``BUFx24`` already, the wire
-binds, and the loads over 60 ps move to a new ``BUFx24``: at their centre
+binds, and the loads over 54 ps (10% of margin for the ECO's reroute) move
+to a new ``BUFx24``: at their centre
 where they lie within 20 um of the driver, which splits a tall leaf, and
 halfway to them otherwise, as a repeater on the wire of a spread branch.
 The trunk, the H-tree and the gates' drivers are left as built, since a
