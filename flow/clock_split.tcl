@@ -1,25 +1,36 @@
 # ==============================================================================
 # clock_split.tcl
-# Clock nets whose loads stay over the slew limit once their driver is at
-# its largest size: the slow loads move to a new buffer
+# Clock leaves whose registers stay over the slew limit once their driver is
+# at its largest size: part of the leaf moves to a clone of its buffer
 # ==============================================================================
 #
 # Sourced by eco.tcl, on the extracted tree of revision A, after the clock
-# buffers are upsized. Run r18's tree left two kinds of net over the limit:
+# buffers are upsized. Run r18's tree left two leaves beside the SRAMs, each
+# driven by BUFx24, with 9 register pins up to 65.0 ps at TT in sign-off,
+# against 60. Upsizing cannot help: the wire binds, not the driver. Those
+# leaves also drive an SRAM's clock pin (flow/cts.tcl hangs each SRAM on the nearest
+# register leaf), whose 25 fF in the SRAM's view weighs as much as 40
+# register clock pins and sits on the leaf's wire.
 #
-# - leaves whose registers stand in a column about 60 um tall beside the
-#   SRAMs, driven by BUFx24 from near the column's top: 9 register pins up
-#   to 65.0 ps at TT in sign-off, against 60;
-# - the branch nets of conductance lane 1's gated tree, whose registers
-#   spread over most of the block's width: one BUFx24 drove seven leaf
-#   buffers over 150 um of wire, 132.8 ps at their inputs at TT, over
-#   revision B's 100 ps limit, which the frozen tree of revision B cannot
-#   mend.
+# The loads move to a new buffer of the same size as the leaf's, driven from
+# the same branch net, so that they keep their depth in the tree and no stage
+# is added:
+# - a leaf that drives an SRAM gives the SRAM's clock pin the new buffer,
+#   beside the pin;
+# - any other leaf is cut in two along the longer side of its registers'
+#   box, with as many registers on each side; the half nearer the driver
+#   stays on it, and the new buffer stands at the other half's centre.
 #
-# Upsizing cannot help either: the wire binds, not the driver. Each such
-# net's loads over the limit move to a new BUFx24. Where they lie near the
-# driver, the buffer stands at their centre and splits the leaf; where they
-# lie further away, it stands halfway, as a repeater on the wire to them.
+# Branch nets are left as they are. Run r18's branch nets of conductance
+# lane 1's gated tree, whose registers spread over most of the block's
+# width, drove seven leaf buffers over 150 um of wire from one BUFx24, 132.6
+# ps at their inputs at SS (revision B's limit is 100 ps). A clone of such a
+# driver stood 158 um from it, and would move that wire onto the branch above.
+#
+# Run r19 moved slow loads to a new buffer below the leaf's own, at their
+# centre or halfway to them: the added stage made those registers up to 57 ps
+# later at FF, and the scan paths into them missed hold by up to 27.9 ps
+# after the ECO's reroute, against +10.0 ps on the repair's estimate.
 
 # Clock pins of a net's loads: register and SRAM clocks, gate and buffer inputs
 proc clock_net_loads {net} {
@@ -37,84 +48,131 @@ proc clock_pin_slew {iterm} {
 }
 
 proc iterm_center {iterm} {
-    set box [[$iterm getInst] getBBox]
+    set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-# One round over every clock net driven by a buffer or a clock gate. Returns
-# a list of {driver new_buffer moved_loads worst_slew kind distance_um}.
-proc split_clock_nets {limit round {reach_um 20.0} {master BUFx24_ASAP7_75t_L}} {
-    set block  [ord::get_db_block]
-    set dbu    [$block getDbUnitsPerMicron]
-    set buffer [[ord::get_db] findMaster $master]
-    if {$buffer eq "NULL"} {
-        error "split_clock_nets: no master $master"
+proc centre_of {loads} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+        lassign [iterm_center $load] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
     }
+    return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
+
+# A leaf net drives clock pins of registers and SRAMs only
+proc is_clock_leaf {loads} {
+    if {[llength $loads] == 0} {
+        return 0
+    }
+    foreach load $loads {
+        set master [[[$load getInst] getMaster] getName]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The two halves of a leaf's loads, cut across the longer side of their box:
+# {near far}, near being the half whose centre lies nearer the point x y
+proc halves_of {loads x y} {
+    set keyed {}
+    set x_lo Inf
+    set x_hi -Inf
+    set y_lo Inf
+    set y_hi -Inf
+    foreach load $loads {
+        lassign [iterm_center $load] lx ly
+        set x_lo [expr {min($x_lo, $lx)}]
+        set x_hi [expr {max($x_hi, $lx)}]
+        set y_lo [expr {min($y_lo, $ly)}]
+        set y_hi [expr {max($y_hi, $ly)}]
+        lappend keyed [list $lx $ly $load]
+    }
+    set axis [expr {($x_hi - $x_lo) >= ($y_hi - $y_lo) ? 0 : 1}]
+    set sorted {}
+    foreach entry [lsort -real -index $axis $keyed] {
+        lappend sorted [lindex $entry 2]
+    }
+    set cut [expr {[llength $sorted] / 2}]
+    set low  [lrange $sorted 0 [expr {$cut - 1}]]
+    set high [lrange $sorted $cut end]
+    lassign [centre_of $low]  low_x low_y
+    lassign [centre_of $high] high_x high_y
+    set low_distance  [expr {abs($low_x - $x) + abs($low_y - $y)}]
+    set high_distance [expr {abs($high_x - $x) + abs($high_y - $y)}]
+    if {$low_distance <= $high_distance} {
+        return [list $low $high]
+    }
+    return [list $high $low]
+}
+
+# One round over every leaf net driven by a buffer. Returns a list of
+# {driver new_buffer moved_loads all_loads worst_slew distance_um}.
+proc split_clock_nets {limit round} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
     # The nets are collected first, since splitting creates nets
     set candidates {}
     foreach inst [$block getInsts] {
         # The trunk, the H-tree and the gates' drivers (flow/cts.tcl) are
-        # balanced by their layout: a buffer on one of their nets would delay
-        # a part of the block against the rest. On run r18's routed tree the
-        # root net's loads read up to 98.0 ps at SS on this estimate, and
-        # under revision B's 100 ps limit in sign-off.
+        # balanced by their layout, and drive no registers
         if {[string match {core_clk_trunk_*} [$inst getName]]
             || [string match {core_clk_htree_*} [$inst getName]]
             || [string match {core_clk_gate_*} [$inst getName]]} continue
-        set name [[$inst getMaster] getName]
-        if {[string match BUF* $name]} {
-            set out [$inst findITerm Y]
-        } elseif {[string match ICG* $name]} {
-            set out [$inst findITerm GCLK]
-        } else {
-            continue
-        }
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set out [$inst findITerm Y]
         set net [$out getNet]
         if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-        lappend candidates [list $inst $out $net]
+        set in_net [[$inst findITerm A] getNet]
+        if {$in_net eq "NULL"} continue
+        lappend candidates [list $inst $out $net $in_net]
     }
     set splits {}
     set index 0
     foreach candidate $candidates {
-        lassign $candidate driver out net
-        set slow {}
+        lassign $candidate driver out net in_net
+        set loads [clock_net_loads $net]
+        if {![is_clock_leaf $loads] || [llength $loads] < 2} continue
         set worst 0.0
-        foreach load [clock_net_loads $net] {
-            set slew [clock_pin_slew $load]
-            if {$slew > $limit} {
-                lappend slow $load
-                set worst [expr {max($worst, $slew)}]
+        foreach load $loads {
+            set worst [expr {max($worst, [clock_pin_slew $load])}]
+        }
+        if {$worst <= $limit} continue
+
+        lassign [iterm_center $out] dx dy
+        set far {}
+        foreach load $loads {
+            if {[[[$load getInst] getMaster] isBlock]} {
+                lappend far $load
             }
         }
-        if {[llength $slow] == 0} continue
-
-        # Centre of the slow loads, and the driver's
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach load $slow {
-            lassign [iterm_center $load] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        set cx [expr {$sum_x / [llength $slow]}]
-        set cy [expr {$sum_y / [llength $slow]}]
-        lassign [iterm_center $out] dx dy
-        set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / $dbu}]
-        if {$distance > $reach_um} {
-            set kind repeater
-            set x [expr {($dx + $cx) / 2.0}]
-            set y [expr {($dy + $cy) / 2.0}]
+        if {[llength $far] > 0} {
+            # Outside the SRAM, level with its clock pin, on the side the pin
+            # faces; detailed placement moves the buffer onto a site
+            set sram [[[lindex $far 0] getInst] getBBox]
+            lassign [iterm_center [lindex $far 0]] x y
+            set width [[$driver getMaster] getWidth]
+            if {abs($x - [$sram xMin]) <= abs($x - [$sram xMax])} {
+                set x [expr {[$sram xMin] - $width - 0.5 * $dbu}]
+            } else {
+                set x [expr {[$sram xMax] + 0.5 * $dbu}]
+            }
         } else {
-            set kind split
-            set x $cx
-            set y $cy
+            lassign [halves_of $loads $dx $dy] near far
+            lassign [centre_of $far] x y
         }
+        set distance [expr {(abs($x - $dx) + abs($y - $dy)) / $dbu}]
 
         while {[$block findInst clkbuf_split_${round}_$index] ne "NULL"} {
             incr index
         }
         set name clkbuf_split_${round}_$index
-        set inst [odb::dbInst_create $block $buffer $name]
+        set inst [odb::dbInst_create $block [$driver getMaster] $name]
         $inst setLocation [expr {int($x)}] [expr {int($y)}]
         $inst setPlacementStatus PLACED
         set new_net [odb::dbNet_create $block clknet_split_${round}_$index]
@@ -123,14 +181,14 @@ proc split_clock_nets {limit round {reach_um 20.0} {master BUFx24_ASAP7_75t_L}} 
         if {$rule ne "NULL"} {
             $new_net setNonDefaultRule $rule
         }
-        foreach load $slow {
+        foreach load $far {
             $load disconnect
             $load connect $new_net
         }
-        [$inst findITerm A] connect $net
+        [$inst findITerm A] connect $in_net
         [$inst findITerm Y] connect $new_net
         incr index
-        lappend splits [list [$driver getName] $name [llength $slow] $worst $kind $distance]
+        lappend splits [list [$driver getName] $name [llength $far] [llength $loads] $worst $distance]
     }
     return $splits
 }

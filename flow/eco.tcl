@@ -38,11 +38,11 @@ set hold_buffers   [eco_setting ECO_HOLD_BUFFERS   2]
 # at SS here and 66.2 ps at TT in sign-off, over its 60 ps limit; 60 ps at SS
 # on the routed extraction leaves that growth (11%) under the limit.
 set clock_slew     [eco_setting ECO_CLOCK_SLEW     60]
-# Clock loads above this slew at SS (ps) once the buffers are upsized move to
-# a new buffer (flow/clock_split.tcl). At 60 ps on run r19's first ECO, one
-# register of a tall leaf was under the limit on the routed extraction and
-# read 65.0 ps at TT (71.1 at SS) after the ECO's reroute, so the split keeps
-# 10% of margin.
+# Clock leaves whose register pins read above this slew at SS (ps) once the
+# buffers are upsized are cut in two (flow/clock_split.tcl). At 60 ps on run
+# r19's first ECO, one register of a tall leaf was under the limit on the
+# routed extraction and read 65.0 ps at TT (71.1 at SS) after the ECO's
+# reroute, so the split keeps 10% of margin.
 set clock_split    [eco_setting ECO_CLOCK_SPLIT    54]
 # Port registers further than this from the mean clock arrival at SS (ps,
 # derated) move to a leaf of the same clock gate nearer the mean, within
@@ -137,14 +137,12 @@ if {$step ne "route"} {
 read_db $input_odb
 source $::env(PROJECT_ROOT)/flow/timing.tcl
 
-# Nets that the repair changes take Steiner estimates. The platform's clock
-# wire (51 ohm/um, 0.145 fF/um) fits no routed clock net here: run r16's
-# extraction gave 24.5 ohm/um on the local branches at single width on M6
-# and M7, and 0.13 to 0.16 fF/um (specification, section 8.2). On run r19's
-# first ECO the repeaters' branch nets, estimated at the platform's value,
-# arrived later in the repair than once routed, and the paths launched below
-# them missed hold by up to 17.7 ps at FF after the reroute.
-set_wire_rc -clock -resistance 2.45E-02 -capacitance 1.5E-01
+# Nets that the repair changes take Steiner estimates, clock nets at the
+# platform's 51 ohm/um and 0.145 fF/um. Run r16's extraction gave 24.5 ohm/um
+# on the local branches and 68.9 on the leaves (specification, section 8.2),
+# and the nets that the ECO changes are mostly leaves. Run r19 estimated them
+# at 24.5 ohm/um and missed hold by 27.9 ps at FF after the reroute; its
+# first trial, at the platform's value, by 17.7 ps.
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M6-M7
@@ -230,18 +228,18 @@ if {$clock_slew > 0} {
     }
 }
 
-# Nets still over the limit after upsizing are bound by their wire: their
-# slow loads move to a new buffer (flow/clock_split.tcl), whose own driver
-# strength the next upsizing pass settles
+# Clock leaves still over the limit after upsizing are bound by their wire:
+# part of their loads move to a clone of their buffer
+# (flow/clock_split.tcl), whose size the next upsizing pass settles
 set clock_splits {}
 if {$clock_slew > 0} {
     source $::env(PROJECT_ROOT)/flow/clock_split.tcl
     foreach round {1 2} {
         set splits [split_clock_nets $clock_split $round]
         foreach split $splits {
-            lassign $split driver name count worst kind distance
-            puts [format "eco: clock %s after %s, %d loads up to %.1f ps, %.0f um away (round %d)" \
-                $kind $driver $count $worst $distance $round]
+            lassign $split driver name moved count worst distance
+            puts [format "eco: clock leaf of %s split, %d of %d loads to %s, worst %.1f ps, %.0f um away (round %d)" \
+                $driver $moved $count $name $worst $distance $round]
         }
         lappend clock_splits {*}$splits
         set weak [weak_clock_drivers $clock_slew BUFx24_ASAP7_75t_L]
@@ -369,11 +367,11 @@ foreach move $port_moves {
 }
 if {$clock_slew > 0} {
     puts $file "clock buffers upsized $clock_upsized, above $clock_slew ps at SS"
-    puts $file "clock buffers added [llength $clock_splits], for loads above $clock_split ps at SS after upsizing"
+    puts $file "clock leaves split [llength $clock_splits], with loads above $clock_split ps at SS after upsizing"
     foreach split $clock_splits {
-        lassign $split driver name count worst kind distance
-        puts $file [format "  %s %s after %s: %d loads up to %.1f ps, %.0f um from the driver" \
-            $name $kind $driver $count $worst $distance]
+        lassign $split driver name moved count worst distance
+        puts $file [format "  %s: %d of %d loads to %s, worst %.1f ps, %.0f um from the driver" \
+            $driver $moved $count $name $worst $distance]
     }
 } else {
     puts $file "clock buffers upsized 0, clock drive repair off"
