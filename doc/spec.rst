@@ -524,13 +524,13 @@ flow.
 
 The post-route ECO of revision A reads the routed tree on its own
 extraction. A clock buffer whose loads exceed 60 ps at SS takes the next
-size, up to ``BUFx24``. A leaf whose loads still exceed 54 ps at SS (10%
-of margin for the ECO's reroute) is bound by its wire, and part of its
-loads move to a clone of its buffer, driven from the same branch net, so
-that they keep their depth in the tree. A leaf that clocks an SRAM gives
-the SRAM's clock pin (25 fF, as much as 54 register clock pins of 0.46 fF) the
-clone, beside the pin; any other leaf is cut in two across the longer side
-of its registers' box, and the clone stands at the far half's centre. The
+size, up to ``BUFx24``. Then part of a leaf's loads move to a clone of
+its buffer, driven from the same branch net, so that they keep their depth
+in the tree. Every leaf that clocks an SRAM gives the SRAM's clock pin
+(25 fF, as much as 54 register clock pins of 0.46 fF) the clone, beside the
+pin. Any other leaf whose loads still exceed 54 ps at SS (10% of margin for
+the ECO's reroute) is bound by its wire: it is cut in two across the longer
+side of its registers' box, and the clone stands at the far half's centre. The
 trunk, the H-tree, the gates' drivers and the branch nets are left as
 built. Revision B changes none of the tree.
 

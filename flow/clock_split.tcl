@@ -1,7 +1,8 @@
 # ==============================================================================
 # clock_split.tcl
-# Clock leaves whose registers stay over the slew limit once their driver is
-# at its largest size: part of the leaf moves to a clone of its buffer
+# Clock leaves that clock an SRAM, or whose registers stay over the slew limit
+# once their driver is at its largest size: part of the leaf moves to a clone
+# of its buffer
 # ==============================================================================
 #
 # Sourced by eco.tcl, on the extracted tree of revision A, after the clock
@@ -9,14 +10,14 @@
 # driven by BUFx24, with 9 register pins up to 65.0 ps at TT in sign-off,
 # against 60. Upsizing cannot help: the wire binds, not the driver. Those
 # leaves also drive an SRAM's clock pin (flow/cts.tcl hangs each SRAM on the nearest
-# register leaf), whose 25 fF in the SRAM's view weighs as much as 40
+# register leaf), whose 25 fF in the SRAM's view weighs as much as 54
 # register clock pins and sits on the leaf's wire.
 #
 # The loads move to a new buffer of the same size as the leaf's, driven from
 # the same branch net, so that they keep their depth in the tree and no stage
 # is added:
 # - a leaf that drives an SRAM gives the SRAM's clock pin the new buffer,
-#   beside the pin;
+#   beside the pin, whatever the leaf's slew;
 # - any other leaf is cut in two along the longer side of its registers'
 #   box, with as many registers on each side; the half nearer the driver
 #   stays on it, and the new buffer stands at the other half's centre.
@@ -139,10 +140,18 @@ proc split_clock_nets {limit round} {
         set loads [clock_net_loads $net]
         if {![is_clock_leaf $loads] || [llength $loads] < 2} continue
         set worst 0.0
+        set sram  0
         foreach load $loads {
             set worst [expr {max($worst, [clock_pin_slew $load])}]
+            if {[[[$load getInst] getMaster] isBlock]} {
+                set sram 1
+            }
         }
-        if {$worst <= $limit} continue
+        # A leaf that clocks an SRAM gives it a buffer of its own whatever
+        # its slew reads here: run r20's leaf clknet_leaf_21_core_clk_htree_3_2
+        # was under the limit on this estimate, after its driver's upsizing,
+        # and its registers read up to 74.7 ps at TT after the reroute
+        if {$worst <= $limit && !$sram} continue
 
         lassign [iterm_center $out] dx dy
         set far {}
