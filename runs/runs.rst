@@ -118,6 +118,15 @@ r18   d1d96d8  routed       -8.2      --          -7.0   --        0      148,19
 r18   3678f1e  ECO          -3.6      --          -2.7   --        0      148,199      32,613
 r18   3678f1e  swap         +2.6      0           +1.9   --        --     148,199      32,613
 r18   3678f1e  sign-off     +2.6      --          +1.87  --        0      148,199      32,613
+r19a  24155b4  ECO          -3.5      --          -17.7  --        0      148,199      --
+r19a  24155b4  swap         +2.4      0           -7.5   --        --     148,199      --
+r19b  a87abd1  ECO          -1.8      --          -27.9  --        0      148,199      32,625
+r19b  a87abd1  swap         +4.7      0           -18.8  --        --     148,199      32,625
+r20   351cc62  ECO          -6.3      --          -0.1   --        0      148,199      32,614
+r20   351cc62  swap         +2.8      0           +0.6   --        --     148,199      32,614
+r20   351cc62  sign-off     +2.8      --          +0.64  --        0      148,199      32,614
+r21   2c55554  ECO          -11.6     --          +0.5   --        0      148,199      32,615
+r21   2c55554  swap         +2.7      0           +0.5   --        --     148,199      32,615
 ===== ======== ============ ========= =========== ====== ========= ====== ============ ==========
 
 The r10 sign-off row passes setup and hold in every mode and corner; its
@@ -182,6 +191,13 @@ Cells are those of the synthesized netlist. Area is the design area that
 OpenROAD reports after placement (cells, taps and macros), or the synthesized
 area with macros for r01.
 
+Runs r19 to r21 take r18's routed database through the ECO with a step
+that mends clock leaves bound by their wire. Run r19 (``r19_clock_split.rst``)
+put new buffers below the leaf's own in two trials, whose hold misses the
+swap stage could not mend. Run r20 (``r20_clock_clones.rst``) cloned the
+leaf's buffer on its branch net; its sign-off row is open on one leaf that
+clocks an SRAM. Run r21 (``r21_sram_clock_clones.rst``) gives every SRAM
+clock pin its own buffer.
 Run r18 builds the same RTL again from the clock tree stage with the 96 nm
 clock rule, and from the ECO with the SDC read on the extracted parasitics
 (``r18_port_reference.rst``); its sign-off row fails only on clock pin slew
