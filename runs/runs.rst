@@ -127,6 +127,7 @@ r20   351cc62  swap         +2.8      0           +0.6   --        --     148,19
 r20   351cc62  sign-off     +2.8      --          +0.64  --        0      148,199      32,614
 r21   2c55554  ECO          -11.6     --          +0.5   --        0      148,199      32,615
 r21   2c55554  swap         +2.7      0           +0.5   --        --     148,199      32,615
+r21   f24d3eb  sign-off     +2.7      --          +0.47  --        0      148,199      32,615
 ===== ======== ============ ========= =========== ====== ========= ====== ============ ==========
 
 The r10 sign-off row passes setup and hold in every mode and corner; its
@@ -197,7 +198,8 @@ put new buffers below the leaf's own in two trials, whose hold misses the
 swap stage could not mend. Run r20 (``r20_clock_clones.rst``) cloned the
 leaf's buffer on its branch net; its sign-off row is open on one leaf that
 clocks an SRAM. Run r21 (``r21_sram_clock_clones.rst``) gives every SRAM
-clock pin its own buffer.
+clock pin its own buffer; its sign-off row is revision A's SIGNOFF PASS
+(the second run, after the stale pending row was removed).
 Run r18 builds the same RTL again from the clock tree stage with the 96 nm
 clock rule, and from the ECO with the SDC read on the extracted parasitics
 (``r18_port_reference.rst``); its sign-off row fails only on clock pin slew

@@ -1,18 +1,18 @@
 name,figure,value
 adonara_fed,bench_tile_level_cycles,3912
-adonara_fed,cell_area_um2,22658.3
+adonara_fed,cell_area_um2,22659.7
 adonara_fed,core_area_um2,55676.1
 adonara_fed,die_area_um2,58264.3
 adonara_fed,excepted_endpoints,10918
 adonara_fed,exceptions,8
-adonara_fed,hold_slack_ns,0.001867
+adonara_fed,hold_slack_ns,0.000466
 adonara_fed,max_delays_ns,10.909
 adonara_fed,period_ns,0.909
-adonara_fed,power_mw,131.34
-adonara_fed,setup_slack_ns,0.0026
+adonara_fed,power_mw,131.509
+adonara_fed,setup_slack_ns,0.002726
 adonara_fed,synth_cells,148199
 adonara_fed,timed_endpoints,119601
-adonara_fed,wire_length_um,1.06373e+06
+adonara_fed,wire_length_um,1.06374e+06
 adonara_fed_revb,bench_tile_level_cycles,3912
 adonara_fed_revb,cell_area_um2,23837.1
 adonara_fed_revb,core_area_um2,55676.1

@@ -50,48 +50,56 @@ comment and the specification, section 9.1, give it as the exception's
 reason in `capture` (in `shift` no chain mixes clocks). The SDC's
 exceptions are unchanged.
 
-No layout of this RTL is signed off. The figures below are from run r18
-(`runs/r18_port_reference.rst`): `make signoff SIGNOFF_FLAGS=--record` at
-commit 3678f1e, whose stages up to placement are run r17's (a clean build
-of commit f8b6549; their inputs are unchanged, and each stage runs when
-its inputs' hash changes). Run r17 (`runs/r17_count_fix.rst`) had failed
-drc, slack and clocks. Run r18 mends two of the three:
+Revision A of this RTL reads SIGNOFF PASS (29 checks) on run r21
+(`runs/r21_sram_clock_clones.rst`): run r18's routed database (stages up
+to detailed routing unchanged, each stage running when its inputs' hash
+changes; stages to placement are run r17's clean build of commit f8b6549)
+taken through the ECO of commit 2c55554, then the swap, final and GDS
+stages, and `signoff run --record` at commit f24d3eb. Revision B has not
+been built on it; its last figures are run r18's, below. The ECO's clock
+step, which runs r19 to r21 built, mends the register clock slew that run
+r18 left open:
 
-| Check | r17 | r18 | Cause and mend |
-| --- | --- | --- | --- |
-| drc | 10 markers of rules M6.W.3 and M7.W.3 | none (128 of 637 windows) | the clock rule's width on M6 and M7 was twice the minimum, which the kit forbids; 96 nm, three times the minimum (552d76f) |
-| slack | setup -0.5 ps at SS, `det_ready` to `writer/det_data[47]` | setup +2.6 ps, hold +1.87 ps | the ECO, swap and final stages read the SDC before the SPEF, so `at_mean_arrival` picked the port budgets' reference register on wires without parasitics and read that path 19.5 ps better than sign-off; they now read the SPEF, the SDC and the SPEF again, as sign-off does (3678f1e) |
-| clocks | 3 of 19,142 register clock pins over 60 ps at TT, worst 66.2 ps | 9 over, worst 65.0 ps (open) | the ECO upsizes clock buffers above 60 ps at SS (3678f1e; 75 before); the nine pins are on two leaves whose registers stand in a column about 60 um tall beside the SRAMs with the driver near its top; both drivers are `BUFx24`, the largest size, with 26 to 28 ps at their outputs, so the wire binds and the leaf needs splitting, which no stage does |
+| Run | Commit | ECO's clock step | ECO rerouted (setup / hold) | Revision A sign-off |
+| --- | --- | --- | --- | --- |
+| r18 | 3678f1e | clock buffers upsized above 60 ps at SS | -3.6 / -2.7 ps | clocks open: 9 of 19,142 register clock pins over 60 ps at TT, worst 65.0 ps |
+| r19a, r19b | 24155b4, a87abd1 | slow loads moved to a new buffer below the leaf's own, or halfway to them | -3.5 / -17.7, -1.8 / -27.9 ps | not run: the swap stage failed on hold (-7.5, -18.8 ps); the added stage made the moved registers up to 57 ps later at FF |
+| r20 | 351cc62 | slow leaves cloned on their branch net: the SRAM clock pin, or the far half of the registers | -6.3 / -0.1 ps | clocks open: 8 pins over, worst 74.7 ps, all on one leaf that clocks an SRAM and that the ECO's estimate had under the limit |
+| r21 | 2c55554 | every SRAM clock pin on a clone of its leaf's buffer | -11.6 / +0.5 ps | every register clock pin within 60 ps at TT (worst 45.4 ps) |
 
-Revision A reads SIGNOFF FAIL on run r18: 27 checks pass, clocks is open
-on its pending row, and drc fails only because r17's two pending rows for
-M6.W.3 and M7.W.3 no longer match a failure; those rows are removed here.
-Figures of revision A on r18: power 131.34 mW with 6.68 mW in the clock
-network, static drop 1.34%, port registers within 21.3 ps of the mean,
-and, from the project's clock report, mean insertion 411.9 ps at SS with
-80.8 ps of skew (targets 450 and 60). The project's clock report fails at
-every corner (64 network pins over 60 ps at TT, the worst 132.8 ps on the
-leaf buffer inputs below conductance lane 1's gate).
+The two leaves that r18 failed on were not tall columns of registers, as
+r18's record reads them: their registers lie within 16 um of the driver,
+and the far load is the SRAM's clock pin, which the clock tree stage hangs
+on the nearest register leaf, 25 fF in the SRAM's view (as much as 54
+register clock pins). Run r21's first sign-off run read 28 checks passing
+and clocks failing only on that pending row, now removed; the second run,
+at commit f24d3eb, is the one below.
 
-Revision A's targets on run r18 (sign-off and the project's own reports
+Revision A's targets on run r21 (sign-off and the project's own reports
 on the same database):
 
-| Target | Specification | Measured (run r18) | State |
+| Target | Specification | Measured (run r21) | State |
 | --- | --- | --- | --- |
-| Setup on core_clk, SS, 5% OCV, 30 ps uncertainty | met | +2.6 ps at SS (`conductance/horizontal_history[0][130]` to `conductance/vertical_high[0][15]`), +39.5 ps on the outputs; met in every mode and corner | met |
-| Hold, FF and SS, 5 ps uncertainty | met | +1.87 ps at SS, +2.07 ps at FF (a scan shift path from `conductance/lane[1].datapath/shift[1]`); met in every mode and corner | met |
-| Max transition | 150 ps | no pin over; worst 135.7 ps at SS, a leaf buffer input below conductance lane 1's gate | met |
-| Static IR drop | 2% per rail | VDD 1.283%, VSS 1.341% | met |
+| Setup on core_clk, SS, 5% OCV, 30 ps uncertainty | met | +2.7 ps at SS, +132.6 ps at TT; met in every mode and corner | met |
+| Hold, FF and SS, 5 ps uncertainty | met | +0.47 ps at SS, +1.61 ps at FF; met in every mode and corner | met |
+| Max transition | 150 ps | no pin over (sign-off electrical passes); the worst clock network pin 134.5 ps at SS, a leaf buffer input below conductance lane 1's gate | met |
+| Static IR drop | 2% per rail | 1.34% | met |
 | Sustained cycles per tile pass (`FIGURE tile_level_cycles`) | at most 4,200 | 3,912 | met |
-| Standard cells, utilization | about 150,000; 70% allowed | 148,199 synthesized, 169,395 placed; 58.35% | met |
-| SLVT share, hold buffers | at most 25% of cells; under 10% of cell area | 21.98%; 2.03% | met |
-| Clock pin slew at TT | at most 60 ps at every clock network pin | sign-off: 9 of 19,142 register clock pins over, worst 65.0 ps; own report: 64 network pins over, worst 132.8 ps | missed |
-| Port registers against the mean arrival | within 30 ps at every corner | 0 of 796 over in func, worst 21.3 ps at SS | met |
-| Clock insertion and skew at SS | 450 ps and 60 ps (project targets) | 411.9 ps and 80.8 ps (own report) | skew missed |
+| Standard cells, utilization | about 150,000; 70% allowed | 148,199 synthesized, 169,338 placed; 58.36% | met |
+| SLVT share, hold buffers | at most 25% of cells; under 10% of cell area | 21.99%; 2.01% | met |
+| Register clock pin slew at TT (sign-off) | at most 60 ps | worst 45.4 ps, none over | met |
+| Clock network pin slew at TT (own report) | at most 60 ps at every pin | 54 of 21,128 pins over, worst 131.8 ps on the leaf buffer inputs below conductance lane 1's gate | missed |
+| Port registers against the mean arrival | within 30 ps at every corner | worst 22.0 ps | met |
+| Clock insertion and skew at SS | 450 ps and 60 ps (project targets) | 408.9 ps and 75.9 ps (own report) | skew missed |
 | Routing, DRC, LVS | clean | 0 router violations and 0 markers on the ECO's fresh check; sign-off routing, drc (128 of 637 windows) and lvs pass | met |
 | Equivalence, rtl, crossings, gate-level simulation, bench, coverage, mutants | pass | all pass | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 pass, clocks open, drc on two stale pending rows (removed) | missed |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | `make handoff-a` passed: every view read back, every model arc within 6.39 ps of flat timing at SS, 4.22 at TT and 2.88 at FF (limit 10) | met |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run r21, commit f24d3eb) | met |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | `make handoff-a` passed: every view read back, every model arc within 6.55 ps of flat timing at SS, 4.36 at TT and 2.98 at FF (limit 10) | met |
+
+Power 131.51 mW with 6.85 mW in the clock network. `make clock-final`
+fails at every corner on the pending row clock_network_slew (the branch
+nets of conductance lane 1's gated tree, which the ECO leaves as built);
+`area-final`, `scan-check` and its self-test passed.
 
 Revision B on run r18 (the ECO on r18's revision A, its own checks, its
 hand-off views and `signoff run --record`) reads SIGNOFF FAIL: 28 checks
@@ -101,17 +109,15 @@ uncertainty), drc, lvs and routing. It fails:
 
 | Check | r18, revision B | Cause |
 | --- | --- | --- |
-| electrical | 7 pins over 100 ps at SS, worst 132.6 ps | the leaf buffer inputs below conductance lane 1's gate, whose leaves spread over the engine; revision B freezes the tree, and the project's revision B SDC applies 100 ps to clock nets too, where the statement of work sets it on signal nets |
-| clocks | 9 of 19,142 register clock pins over 60 ps at TT, worst 64.3 ps | revision A's two tall leaves, kept by the frozen tree |
+| electrical | 7 pins over 100 ps at SS, worst 132.6 ps | the leaf buffer inputs below conductance lane 1's gate, whose leaves spread over the engine; revision B freezes the tree, and the project's revision B SDC applies 100 ps to clock nets too, where the statement of work sets it on signal nets. OpenSTA, which sign-off times with, counts only an ideal clock's pins as clock path, so `set_max_transition -data_path` limits a propagated tree's pins as well: the revision B SDC changed that way read the same 7 pins at 0.1 ns (`signoff run --only electrical` on r18's revision B) |
+| clocks | 9 of 19,142 register clock pins over 60 ps at TT, worst 64.3 ps | revision A's two leaves of r18, kept by the frozen tree; run r21's revision A mends them, but revision B has not been built on it |
 
 Revision B's other figures: power 132.76 mW (clock network 6.69 mW),
 static drop 1.34%, 13,740 instances added and 2,527 resized, hold buffers
 3.09% of the cell area. Its hand-off views (`make handoff-b`) passed,
 every model arc within 6.44 ps of flat timing at SS, 4.26 at TT and 2.90
-at FF. `make signoff` on r18 failed on both sign-off runs and on the
-project's clock reports of both revisions (`clock-final`, `revb-clock`);
-every other step passed. `runs/signoff.csv` holds r18's rows of both
-revisions.
+at FF. `runs/signoff.csv` holds run r21's revision A row and r18's
+revision B row.
 
 ### Release 1.2 does not rebuild from a clean checkout (run rr1)
 
@@ -448,17 +454,19 @@ command from an empty build folder for Release 1.0 (run rel1), Release
 revisions: SIGNOFF PASS on run r14, recorded, and both revisions in the
 release run rel3 (commit aed5b5a). Since then: the tile writer's count of
 unanswered write bursts sized for a whole level, with its two bench runs,
-the capture rule for the crossings' false hold, and the interface
-document's register timing and outcomes.
+the capture rule for the crossings' false hold, the interface
+document's register timing and outcomes, and the ECO's clock step, which
+gives every SRAM clock pin its own buffer and clones wire-bound leaves
+(run r21: revision A's register clock pins pass).
 
 Open, each in `signoff/pending`:
 
 | Item | Best figure | What limits it |
 | --- | --- | --- |
-| Clock network pins at TT (`clock_network_slew`) | rel2: 1 of 21,968 over 60 ps, the gate pin `conductance/lane[0].gate/icg/CLK` at 67.2 ps (rel3 70.9, r12 70.0, r14 65.1 with ten leaf inputs more, up to 77.2) | three attempts on the gate pin; the detailed route's shape of one branch net, which varies from run to run, decides ten more pins |
-| Sign-off clocks, register clock pin slew at TT | r18: 9 of 19,142 pins over 60 ps, worst 65.0 ps (r17: 3, worst 66.2) | two leaves whose registers stand in a column 60 um tall beside the SRAMs, driven from near its top by `BUFx24`, the largest size: the wire binds, and no stage splits a leaf; release run rel3, on the earlier tree, had none over |
-| Revision B electrical, clock network pins over 100 ps | r18: 7 pins at SS, worst 132.6 ps (rel3: none, 97.0 ps) | the leaves below conductance lane 1's gate spread over the engine, and revision B keeps revision A's tree |
-| Clock insertion delay (`clock_skew`) | 585.2 ps at SS on rel2 (rel3 585.3, r12 585.9, r14 588.8), against r08's 517 ps; skew 76.7 ps, below r08's 97.8 (rel3 79.6) | the one level deeper tree that holds 60 ps at TT on placement estimates |
+| Clock network pins at TT (`clock_network_slew`) | rel2: 1 of 21,968 over 60 ps, the gate pin `conductance/lane[0].gate/icg/CLK` at 67.2 ps (rel3 70.9, r12 70.0, r14 65.1 with ten leaf inputs more, up to 77.2; r21 on the section 8 tree: 54 over, worst 131.8 ps) | three attempts on the gate pin; on the section 8 tree, the branch nets of conductance lane 1's gated tree, whose leaves spread over the engine |
+| Revision B electrical, clock network pins over 100 ps | r18: 7 pins at SS, worst 132.6 ps (rel3: none, 97.0 ps) | the leaves below conductance lane 1's gate spread over the engine, revision B keeps revision A's tree, and the ECO's clock step leaves branch nets as built (a clone of such a branch's driver stood 158 um from it); no SDC form limits signal nets alone in OpenSTA (above) |
+| Revision B register clock pin slew at TT | r18: 9 pins over 60 ps, worst 64.3 ps | revision B has not been built on run r21's revision A, whose tree passes |
+| Clock insertion delay (`clock_skew`) | 585.2 ps at SS on rel2 (rel3 585.3, r12 585.9, r14 588.8), against r08's 517 ps; skew 76.7 ps, below r08's 97.8 (rel3 79.6; r21 on the section 8 tree: 408.9 ps and 75.9 ps) | the one level deeper tree that holds 60 ps at TT on placement estimates |
 
 Also open, outside `signoff/pending`: Release 1.2 does not rebuild a
 signed-off layout from a clean checkout (run rr1, above). The same inputs
@@ -469,7 +477,10 @@ rp1). `FLOW_REPEATABLE=1` is now the default; with it the placement and
 clock tree have repeated in three checkouts on two machines (probe rp1
 and run r15), but no two whole builds with it have been compared, and no
 build with it has been signed off.
-Weaknesses listed: the ECO's full reroute moves setup from the repair's
+Weaknesses listed: the ECO's clock step judges leaves without an SRAM on
+its own estimate after upsizing, and the reroute changes a leaf's slew
+(run r20: a leaf under 54 ps at SS on the estimate read 74.7 ps at TT
+after it), so a leaf can still come out over 60 ps; the ECO's full reroute moves setup from the repair's
 estimate (by 34.8 ps in rel3's revision B and 25.5 ps in rel2's, which
 the swap stage recovered with 58 and 30 SLVT swaps); six mutant survivors
 (above); 37 rtl compare points rest on random runs (sign-off's rtl
