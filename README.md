@@ -63,7 +63,7 @@ r18 left open:
 | Run | Commit | ECO's clock step | ECO rerouted (setup / hold) | Revision A sign-off |
 | --- | --- | --- | --- | --- |
 | r18 | 3678f1e | clock buffers upsized above 60 ps at SS | -3.6 / -2.7 ps | clocks open: 9 of 19,142 register clock pins over 60 ps at TT, worst 65.0 ps |
-| r19a, r19b | 24155b4, a87abd1 | slow loads moved to a new buffer below the leaf's own, or halfway to them | -3.5 / -17.7, -1.8 / -27.9 ps | not run: the swap stage failed on hold (-7.5, -18.8 ps); the added stage made the moved registers up to 57 ps later at FF |
+| r19a, r19b | 24155b4, a87abd1 | slow loads moved to a new buffer below the leaf's own, or halfway to them | -3.5 / -17.7, -1.8 / -27.9 ps | not run: the swap stage failed on hold (-7.5, -18.8 ps); the added buffers made the moved registers up to 59 ps later at FF |
 | r20 | 351cc62 | slow leaves cloned on their branch net: the SRAM clock pin, or the far half of the registers | -6.3 / -0.1 ps | clocks open: 8 pins over, worst 74.7 ps, all on one leaf that clocks an SRAM and that the ECO's estimate had under the limit |
 | r21 | 2c55554 | every SRAM clock pin on a clone of its leaf's buffer | -11.6 / +0.5 ps | every register clock pin within 60 ps at TT (worst 45.4 ps) |
 
