@@ -753,6 +753,13 @@ module adonara_fed_tb;
     join
   endtask
 
+  // Read bursts whose last beat was taken since the count was last cleared
+  int unsigned read_bursts_done = 0;
+
+  always @(posedge core_clk)
+    if (core_rst_n && axi_rd_rvalid && axi_rd_rready && axi_rd_rlast)
+      read_bursts_done++;
+
   // Traffic points for a reset, sampled on the falling edge because a task
   // resumed by the rising edge may already see that edge's updates
   task automatic wait_read_burst_middle();
@@ -1120,6 +1127,54 @@ module adonara_fed_tb;
   // Reset behaviour
   // ----------------------------------------------------------------------------
 
+  // A core reset must clear the block whatever cycle it lands on, the cycles
+  // that end a window load among them. Each trial stops a run of a case of
+  // one window with a core reset whose pin falls on falling edge 2 + trial
+  // after the window's second-to-last read burst completes, one core_clk
+  // cycle later each trial. In the gradient case the last burst completes
+  // three cycles after the one before, so the resets clear the block on the
+  // 1st to the 12th rising edge after the last read beat. Each trial is
+  // followed by a run of another case, checked whole, so a pass that starts
+  // on a window not yet loaded, or a run left out of step, fails the results
+  // or the pass count.
+  localparam int LOAD_END_TRIALS = 12;
+
+  task automatic reset_at_load_end();
+    int unsigned     bursts;
+    longint unsigned limit;
+    // The case run whole gives its number of read bursts
+    load_case("gradient");
+    default_layout();
+    read_bursts_done = 0;
+    run_case(DONE);
+    bursts = read_bursts_done;
+    if (tiles * levels != 1 || bursts < 2)
+      fail($sformatf("gradient case: %0d windows and %0d read bursts, expected 1 window of 2 or more",
+                     tiles * levels, bursts));
+
+    for (int trial = 0; trial < LOAD_END_TRIALS; trial++) begin
+      load_case("gradient");
+      default_layout();
+      prepare_run();
+      program_run(DONE);
+      read_bursts_done = 0;
+      start_run();
+      limit = core_cycle + 100000;
+      do begin
+        @(negedge core_clk);
+        if (core_cycle > limit)
+          fail($sformatf("read burst %0d of %0d never completed", bursts - 1, bursts));
+      end while (read_bursts_done < bursts - 1);
+      repeat (trial) @(negedge core_clk);
+      pulse_core_reset();
+      checking = 1'b0;
+      expect_register(STATUS, '0);
+      test_case("one_tile", 1'b0);
+    end
+    $display("- reset at the end of a window load: %0d trials after read burst %0d of %0d",
+             LOAD_END_TRIALS, bursts - 1, bursts);
+  endtask
+
   // The first access after a core reset finds the registers cleared.
   task automatic core_reset_in(input int point);
     load_case("small");
@@ -1180,6 +1235,8 @@ module adonara_fed_tb;
     wait_for_done(DONE);
     check_results();
     expect_register(STATUS, DONE);
+
+    reset_at_load_end();
   endtask
 
   task automatic test_reset_reg();
