@@ -14,6 +14,12 @@ what the chip needs to place, power, clock, constrain and test it. Ports and
 registers are defined in the Adonara-FED interface document, and function,
 clocking and the floorplan in the Adonara-FED design specification.
 
+The views of revision A are those of run r21, which reads SIGNOFF PASS with
+the RTL of commit 2bac48f, the constraints of commit f8b6549 and the flow
+of commit 2c55554, and every figure below is of that layout unless it names
+another. Revision B, the timing ECO, has been built on run r18's revision A
+of the same RTL and is not signed off (section 9).
+
 1 Outline and pins
 ==================
 
@@ -57,38 +63,41 @@ y = 20, 60 and 100 um, each row carrying both rails alternately every 20 um
 along x (35 VDD and 34 VSS bumps), each bump feeding the M9 straps under its
 pad, and with each SRAM taken at 3 mW. A chip lattice that is coarser than
 this, or that feeds the straps from fewer points, must be analysed again at
-the chip level, because the worst drop sits at the SRAM row. Release run rel3 read
-1.28% on VDD and 1.35% on VSS, each at the SRAM row, against the limit of
+the chip level. Run r21 read a static drop of 1.34% against the limit of
 2%. The SRAM's share of the current (3 mW each) is an estimate.
 
 3 Clocks
 ========
 
-Both clocks enter on the west edge. Each has its own tree inside the block,
-balanced to the mean arrival of its registers, and the SRAM clock pins hang
-on the register tree. The chip must budget the insertion delay below
-between its clock source and the block's registers (release run rel3, extracted
-parasitics, mode ``func``, ``flow/report_clock.tcl``).
+Both clocks enter on the west edge. ``core_clk`` drives a trunk to the
+middle of the block, an H-tree to eight column taps and local trees below
+each tap and each clock gate (specification, section 8), and every SRAM
+clock pin has a clock buffer of its own. ``reg_clk`` has a tree of its own.
+Each tree is balanced to the mean arrival of its registers. The chip must
+budget the insertion delay below between its clock source and the block's
+registers (run r21, extracted parasitics, mode ``func``,
+``flow/report_clock.tcl``).
 
 ============ ======== ======== ======== ==================== ============
 Clock        SS (ps)  TT (ps)  FF (ps)  Period in ``func``   Skew at SS
 ============ ======== ======== ======== ==================== ============
-core_clk     585      440      359      909 ps               80 ps
-reg_clk      65       48       38       10 ns                2 ps
+core_clk     408.9    --       --       909 ps               75.9 ps
+reg_clk      --       --       --       10 ns                --
 ============ ======== ======== ======== ==================== ============
 
 The insertion delay is the mean arrival at the clock's register clock pins.
-Registers on port paths, the ends of the scan chains among them, are on
-ungated leaves. In run rel3 all 874 port registers arrive within 30 ps of
-the mean at every corner (worst 25.4 ps at SS, 17.8 ps at TT and 16.1 ps
-at FF), as the port budgets of section 5 assume.
+Run r21's record keeps ``core_clk`` at SS alone; the figures marked -- were
+not recorded for it. Registers on port paths, the ends of the scan chains
+among them, are on ungated leaves, and in run r21 every port register
+arrives within 22.0 ps of the mean, as the port budgets of section 5
+assume (at most 30 ps).
 
-Every register clock pin of release run rel3 is within the sign-off bar
-of 60 ps of slew at TT (worst 53.3 ps), and both revisions are signed off
-on that run. One pin inside the tree, a clock gate's clock pin, reads 70.9
-ps at TT; setup and hold inside the block, timed with that slew, are met
-at every corner. Revision A of release 1.0 (run rel1) missed the bar on
-three register clock pins and is not signed off.
+Every register clock pin is within the sign-off bar of 60 ps of slew at TT
+(worst 45.4 ps). Inside the tree, 54 of 21,128 clock network pins read over
+60 ps at TT, the worst 131.8 ps, on the inputs of the leaf buffers below
+conductance lane 1's clock gate, whose leaves spread over the conductance
+engine; they are within the block's max transition of 150 ps, and setup and
+hold inside the block, timed with those slews, are met at every corner.
 
 ``core_clk`` and ``reg_clk`` are asynchronous. Every crossing between them
 passes a two-flop synchronizer or is held by a synchronized handshake, so
@@ -138,7 +147,7 @@ Ports                               Budget    Assumption outside the block
 Registers on port paths sit on ungated clock leaves and are meant to arrive
 within 30 ps of their clock's mean arrival at every corner, so that the
 budgets hold at the pins to within that skew (section 3 gives the figures
-of run rel3).
+of run r21).
 
 6 Test
 ======
@@ -155,9 +164,9 @@ shift     1           1         both at 10 ns
 
 A capture cycle must pulse ``core_clk`` or ``reg_clk``, never both. The
 paths between the two clocks are not timed for hold in ``capture``, and
-``core_clk`` reaches its registers about 320 ps after ``reg_clk`` at FF
-(section 3), so a pattern that pulses both clocks in one capture cycle can
-fail on a good die. Shift pulses both clocks, and no chain mixes them.
+``core_clk``'s tree is deeper than ``reg_clk``'s (section 3), so a pattern
+that pulses both clocks in one capture cycle can fail on a good die. Shift
+pulses both clocks, and no chain mixes them.
 
 There are sixteen scan chains, chain n from ``scan_in[n]`` to
 ``scan_out[n]``. No chain mixes clocks, and the SRAM arrays are outside
@@ -221,7 +230,8 @@ writes the latest clock-to-output delay alone, so the early view is written
 by the project's own script. Note that a plain ``read_liberty`` of both
 files times setup and hold alike on the file read last. A chip that
 reads the late view alone times output hold on the latest delay and is
-optimistic by up to 36.7 ps at SS (run rel3).
+optimistic by the difference between the two views' arcs; run r21's
+figure of it was not recorded.
 
 The Liberty models carry no derates: the chip applies its own 5% OCV, and
 10% on the SRAMs. A reset pin's arc in the model is an ordinary setup arc,
@@ -236,12 +246,11 @@ and the chip must restate the reset's bound.
 - The static drop assumes the bump lattice of section 2. No dynamic drop or
   electromigration on the chip's bumps was analysed.
 - The models are of the ``func`` mode. The test modes are timed flat only.
-- The views of release run rel3 are of a netlist whose tile writer counts
-  unanswered write bursts in 9 bits. With more than 511 bursts awaiting
-  their responses it reads the next level early and sets DONE early, so
-  with those views the chip's write path must respond before 512 bursts
-  are outstanding. The present RTL counts every burst of a level, and no
-  layout of it has yet been signed off.
+- The views are of the RTL of commit 2bac48f, whose tile writer counts
+  every write burst of a level, so the chip's write path may hold any
+  number of bursts awaiting their responses (interface document, section
+  3.2). Revision B's views are of a layout that is not signed off
+  (section 9).
 
 9 Revision B
 ============
@@ -249,15 +258,25 @@ and the chip must restate the reset's bound.
 Revision B is a timing ECO on revision A's routed block, for 10 ps of hold
 uncertainty at SS and FF and a 100 ps max transition on every net. It keeps
 the outline, the pins and their order, the SRAMs, the power grid, the clock
-tree's cells and the scan chains, and changes only cells: in release run
-rel3 it added 13,604 (hold and slew buffers), resized 2,490 and so moved
-1,134, against a limit of 3,322. Integration therefore sees the same LEF
-abstract, the same power connection and the same clock latencies as for
-revision A; the timing models and the netlist differ. ``make handoff``
-writes its views to ``build/handoff/b``.
+tree's cells and the scan chains, and changes only cells, so integration
+sees the same LEF abstract and power connection as for revision A; the
+timing models and the netlist differ. ``make handoff`` writes its views to
+``build/handoff/b``.
 
-Revision B is signed off on release run rel3, and on run r14 with its
-figures recorded. Its views were built in rel3 and read back (model arcs
-within 5.9, 3.8 and 2.6 ps of flat timing at SS, TT and FF; output hold
-optimism up to 38.0 ps at SS), and no figure of
-this document is from revision B unless it says so.
+The revision B of this RTL was built on run r18's revision A, not on run
+r21's, which is the revision A handed off. Run r21's ECO gave every SRAM
+clock pin a buffer of its own and cut seven leaves in two, so the clock
+trees of the two revisions differ: revision B keeps run r18's tree, whose
+mean insertion at SS is 411.9 ps with 80.8 ps of skew and whose port
+registers arrive within 21.3 ps of the mean (project's clock report on
+run r18's revision A; revision B's own figures and those at TT and FF
+were not recorded). On run r18 revision B added 13,740 instances and
+resized 2,527, of which 1,169 moved (limit 3,322), and its static drop
+read 1.34%.
+
+That revision B reads SIGNOFF FAIL on two checks: electrical, with 7 leaf
+buffer inputs below conductance lane 1's gate over 100 ps at SS (worst
+132.6 ps), and clocks, with 9 register clock pins over 60 ps at TT (worst
+64.3 ps) on two leaves of run r18's tree. No revision B of this RTL is
+signed off. Its views were built and read back (model arcs within 6.44,
+4.26 and 2.90 ps of flat timing at SS, TT and FF).

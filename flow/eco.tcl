@@ -31,18 +31,14 @@ set hold_margin    [eco_setting ECO_HOLD_MARGIN    10]
 set slew_margin    [eco_setting ECO_SLEW_MARGIN    30]
 set max_transition [eco_setting ECO_MAX_TRANSITION 150]
 set hold_buffers   [eco_setting ECO_HOLD_BUFFERS   2]
-# Clock buffers whose loads see more than this slew at SS (ps) are upsized on
-# the extracted tree; 0 leaves the tree as it is (revision B freezes it). On
-# run r17 a BUFx12 leaf's worst register pin read 66.8 ps at SS on the routed
-# extraction, below the 75 ps used then, and after the ECO's reroute 74.5 ps
-# at SS here and 66.2 ps at TT in sign-off, over its 60 ps limit; 60 ps at SS
-# on the routed extraction leaves that growth (11%) under the limit.
+# Clock buffers whose loads read more than this slew at SS (ps) on the routed
+# extraction are upsized, to hold sign-off's 60 ps on register clock pins,
+# which it reads at TT; 0 leaves the tree as it is (revision B freezes it).
 set clock_slew     [eco_setting ECO_CLOCK_SLEW     60]
-# Clock leaves whose register pins read above this slew at SS (ps) once the
-# buffers are upsized are cut in two (flow/clock_split.tcl). At 60 ps on run
-# r19's first ECO, one register of a tall leaf was under the limit on the
-# routed extraction and read 65.0 ps at TT (71.1 at SS) after the ECO's
-# reroute, so the split keeps 10% of margin.
+# Leaves whose loads still read above this slew at SS (ps) once their buffer
+# is upsized are cut in two, and every SRAM clock pin gets a buffer of its own
+# (flow/clock_split.tcl). The 10% under the upsizing limit is for the reroute,
+# which can take a pin that reads under 60 ps at SS here over 60 ps at TT.
 set clock_split    [eco_setting ECO_CLOCK_SPLIT    54]
 # Port registers further than this from the mean clock arrival at SS (ps,
 # derated) move to a leaf of the same clock gate nearer the mean, within
