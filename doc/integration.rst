@@ -17,8 +17,10 @@ clocking and the floorplan in the Adonara-FED design specification.
 The views of revision A are those of run r21, which reads SIGNOFF PASS with
 the RTL of commit 2bac48f, the constraints of commit f8b6549 and the flow
 of commit 2c55554, and every figure below is of that layout unless it names
-another. Revision B, the timing ECO, has been built on run r18's revision A
-of the same RTL and is not signed off (section 9).
+another; run r22, a clean build of the same files, gave the same layout
+figures and measured those that r21's record does not keep. Revision B, the
+timing ECO, has been built on run r18's revision A of the same RTL and is
+not signed off (section 9).
 
 1 Outline and pins
 ==================
@@ -57,14 +59,16 @@ south edge carries no pins west of 394 um.
 
 VDD and VSS enter the block only from above, on its M9 straps (1.6 um wide,
 10.8 um pitch, vertical), which sit on M8 straps of the same size and pitch
-(horizontal). The chip's bumps must land on these M9 straps. The static drop
-of the block was analysed at the SS corner with 16 um bumps in three rows at
-y = 20, 60 and 100 um, each row carrying both rails alternately every 20 um
-along x (35 VDD and 34 VSS bumps), each bump feeding the M9 straps under its
-pad, and with each SRAM taken at 3 mW. A chip lattice that is coarser than
-this, or that feeds the straps from fewer points, must be analysed again at
-the chip level. Run r21 read a static drop of 1.34% against the limit of
-2%. The SRAM's share of the current (3 mW each) is an estimate.
+(horizontal). The chip's bumps must land on these M9 straps. The static
+drop of the block was analysed at the SS corner with 16 um bumps in three
+rows at y = 20, 60 and 100 um, each row carrying both rails alternately
+every 20 um along x (35 VDD and 34 VSS bumps), each bump feeding the M9
+straps under its pad, and with each SRAM taken at 3 mW. A chip lattice that
+is coarser than this, or that feeds the straps from fewer points, must be
+analysed again at the chip level, because the worst drop sits at the SRAM
+row. Run r22 read 1.28% on VDD and 1.34% on VSS, each at an SRAM, against
+the limit of 2%. The SRAM's share of the current (3 mW each) is an
+estimate.
 
 3 Clocks
 ========
@@ -75,22 +79,21 @@ each tap and each clock gate (specification, section 8), and every SRAM
 clock pin has a clock buffer of its own. ``reg_clk`` has a tree of its own.
 Each tree is balanced to the mean arrival of its registers. The chip must
 budget the insertion delay below between its clock source and the block's
-registers (run r21, extracted parasitics, mode ``func``,
+registers (run r22, extracted parasitics, mode ``func``,
 ``flow/report_clock.tcl``).
 
 ============ ======== ======== ======== ==================== ============
 Clock        SS (ps)  TT (ps)  FF (ps)  Period in ``func``   Skew at SS
 ============ ======== ======== ======== ==================== ============
-core_clk     408.9    --       --       909 ps               75.9 ps
-reg_clk      --       --       --       10 ns                --
+core_clk     408.9    322.3    272.3    909 ps               75.9 ps
+reg_clk      66.6     48.8     38.9     10 ns                2.5 ps
 ============ ======== ======== ======== ==================== ============
 
 The insertion delay is the mean arrival at the clock's register clock pins.
-Run r21's record keeps ``core_clk`` at SS alone; the figures marked -- were
-not recorded for it. Registers on port paths, the ends of the scan chains
-among them, are on ungated leaves, and in run r21 every port register
-arrives within 22.0 ps of the mean, as the port budgets of section 5
-assume (at most 30 ps).
+Registers on port paths, the ends of the scan chains among them, are on
+ungated leaves. All 872 port registers arrive within 30 ps of the mean at
+every corner (worst 22.0 ps at SS, 16.7 ps at TT and 14.2 ps at FF), as
+the port budgets of section 5 assume.
 
 Every register clock pin is within the sign-off bar of 60 ps of slew at TT
 (worst 45.4 ps). Inside the tree, 54 of 21,128 clock network pins read over
@@ -147,7 +150,7 @@ Ports                               Budget    Assumption outside the block
 Registers on port paths sit on ungated clock leaves and are meant to arrive
 within 30 ps of their clock's mean arrival at every corner, so that the
 budgets hold at the pins to within that skew (section 3 gives the figures
-of run r21).
+of runs r21 and r22).
 
 6 Test
 ======
@@ -164,9 +167,9 @@ shift     1           1         both at 10 ns
 
 A capture cycle must pulse ``core_clk`` or ``reg_clk``, never both. The
 paths between the two clocks are not timed for hold in ``capture``, and
-``core_clk``'s tree is deeper than ``reg_clk``'s (section 3), so a pattern
-that pulses both clocks in one capture cycle can fail on a good die. Shift
-pulses both clocks, and no chain mixes them.
+``core_clk`` reaches its registers about 233 ps after ``reg_clk`` at FF
+(section 3), so a pattern that pulses both clocks in one capture cycle can
+fail on a good die. Shift pulses both clocks, and no chain mixes them.
 
 There are sixteen scan chains, chain n from ``scan_in[n]`` to
 ``scan_out[n]``. No chain mixes clocks, and the SRAM arrays are outside
@@ -222,16 +225,15 @@ checks are those of the late view, whose hold checks are already taken from
 the earliest data path. OpenSTA takes the value of an arc from the library
 of the side it times, so the chip must read the late view as usual and the
 early view as the min library (``read_liberty -min``, or ``-liberty_min``
-beside ``-liberty_max`` in ``define_scene``). Hold is then timed on the early
-arcs and setup on the late ones. One file cannot carry both values, because
-OpenSTA reads a single value for each delay arc of a library and Liberty
-pairs min and max values only on clock-tree paths. ``write_timing_model``
-writes the latest clock-to-output delay alone, so the early view is written
-by the project's own script. Note that a plain ``read_liberty`` of both
-files times setup and hold alike on the file read last. A chip that
-reads the late view alone times output hold on the latest delay and is
-optimistic by the difference between the two views' arcs; run r21's
-figure of it was not recorded.
+beside ``-liberty_max`` in ``define_scene``). Hold is then timed on the
+early arcs and setup on the late ones. One file cannot carry both values,
+because OpenSTA reads a single value for each delay arc of a library and
+Liberty pairs min and max values only on clock-tree paths.
+``write_timing_model`` writes the latest clock-to-output delay alone, so
+the early view is written by the project's own script. Note that a plain
+``read_liberty`` of both files times setup and hold alike on the file read
+last. A chip that reads the late view alone times output hold on the latest
+delay and is optimistic by up to 43.7 ps at SS (run r22).
 
 The Liberty models carry no derates: the chip applies its own 5% OCV, and
 10% on the SRAMs. A reset pin's arc in the model is an ordinary setup arc,

@@ -128,6 +128,12 @@ r20   351cc62  sign-off     +2.8      --          +0.64  --        0      148,19
 r21   2c55554  ECO          -11.6     --          +0.5   --        0      148,199      32,615
 r21   2c55554  swap         +2.7      0           +0.5   --        --     148,199      32,615
 r21   f24d3eb  sign-off     +2.7      --          +0.47  --        0      148,199      32,615
+r22   352e8be  placement    -28.4     --          --     --        --     148,199      --
+r22   352e8be  clock tree   -22.44    --          -1.81  --        --     148,199      --
+r22   352e8be  global route -8.04     --          -1.54  --        --     148,199      --
+r22   352e8be  ECO          -11.6     --          +0.5   --        0      148,199      --
+r22   352e8be  swap         +2.7      0           +0.5   --        --     148,199      --
+r22   352e8be  sign-off     +2.7      --          +0.47  --        0      148,199      --
 ===== ======== ============ ========= =========== ====== ========= ====== ============ ==========
 
 The r10 sign-off row passes setup and hold in every mode and corner; its
@@ -192,7 +198,10 @@ Cells are those of the synthesized netlist. Area is the design area that
 OpenROAD reports after placement (cells, taps and macros), or the synthesized
 area with macros for r01.
 
-Runs r19 to r21 take r18's routed database through the ECO with a step
+Run r22 (``r22_rebuild.rst``) builds run r21's files again from a clean
+clone and an empty build folder, gives the same figures at every stage and
+reads SIGNOFF PASS (not recorded; its record check passes against r21's
+row). Runs r19 to r21 take r18's routed database through the ECO with a step
 that mends clock leaves bound by their wire. Run r19 (``r19_clock_split.rst``)
 put new buffers below the leaf's own in two trials, whose hold misses the
 swap stage could not mend. Run r20 (``r20_clock_clones.rst``) cloned the

@@ -29,8 +29,12 @@ the pending list); `runs/signoff.csv` holds its row. Its stages up to
 placement are run r17's clean build, its clock tree and routing run r18's,
 and its ECO, threshold swap, final database and GDS those of commit
 2c55554, each stage being the one that commit's flow builds, since a stage
-runs again only when the hash of its inputs changes. The picture above is
-of this layout.
+runs again only when the hash of its inputs changes. Run r22
+(`runs/r22_rebuild.rst`), a clean build of commit 352e8be from an empty
+build folder, gave the same figures at every stage, and its `signoff run`
+reads SIGNOFF PASS with 30 checks, its record check within limits of
+r21's row; its clock report and hand-off views give the figures of the
+integration notes. The picture above is of this layout.
 
 | Target | Specification | Measured (run r21) | State |
 | --- | --- | --- | --- |
@@ -166,10 +170,9 @@ Also open, outside `signoff/pending`:
   hand-off views and sign-off run.
 - A release run of the present RTL: one `make signoff
   SIGNOFF_FLAGS=--release` from an empty build folder.
-- Repeatability: `FLOW_REPEATABLE=1` is the default, and the placement and
-  clock tree databases have repeated in three checkouts on two machines
-  (probe rp1 and run r15), but no two whole builds have been compared
-  through the final database.
+- Repeatability: `FLOW_REPEATABLE=1` is the default. Run r22 repeated run
+  r21's figures through sign-off, but r21's databases were not kept, so no
+  two whole builds have been compared file by file.
 - The conductance engine's registers spread over most of the strip (run
   r15), which drives the clock slew items above. Placement regions for the
   engine alone were tried in six forms (probe fp1) and none was adopted;
